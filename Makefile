@@ -27,8 +27,8 @@ SDC := $(filter-out constraints/dmap_stack%,$(wildcard constraints/*.sdc))
 SETTINGS := flow/config.mk flow/load.tcl
 
 
-.PHONY: all synth floorplan place global-place check-floorplan pin-order ci stack-synth clean-flow
-all: place
+.PHONY: all synth floorplan place global-place cts global-route route final gds check-floorplan check-targets pin-order ci stack-synth clean-flow
+all: gds
 
 # synthesis
 synth: $(RESULTS)/1_synth.v
@@ -66,6 +66,32 @@ $(RESULTS)/3_4_place_dp.odb: $(RESULTS)/3_3_place_timing.odb flow/place_detail.t
 $(REPORTS)/3_4_place_dp.png: $(RESULTS)/3_4_place_dp.odb flow/placement_image.py
 	python3 flow/placement_image.py $(REPORTS)/3_4_place_dp_boxes.txt $@ 1.5
 
+# clock trees, scan chains and the repair after them
+cts: $(RESULTS)/4_3_shift_hold.odb
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_place_dp.odb flow/cts.tcl $(SDC) $(SETTINGS)
+	$(call STAGE,4_1_cts,cts.tcl)
+$(RESULTS)/4_1_scan.odb: $(RESULTS)/4_1_cts.odb flow/scan_stitch.tcl $(SETTINGS)
+	$(call STAGE,4_1_scan,scan_chains.tcl)
+$(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_scan.odb flow/cts_repair.tcl flow/timing_report.tcl $(SDC) $(SETTINGS)
+	$(call STAGE,4_2_cts_repair,cts_repair.tcl)
+$(RESULTS)/4_3_shift_hold.odb: $(RESULTS)/4_2_cts_repair.odb flow/shift_hold.tcl $(SDC) $(SETTINGS)
+	$(call STAGE,4_3_shift_hold,shift_hold.tcl)
+
+# routing, fill and the layout
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_shift_hold.odb flow/global_route.tcl flow/timing_report.tcl $(SDC) $(SETTINGS)
+	$(call STAGE,5_1_grt,global_route.tcl)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/route.tcl $(SETTINGS)
+	$(call STAGE,5_2_route,route.tcl)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb flow/finish.tcl $(SETTINGS)
+	$(call STAGE,6_final,finish.tcl)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(BUILD)/dmap/objects
+	test -s $@
+
 # floorplan and scan rules on the placed database
 CHECK_PLACED ?= $(RESULTS)/3_4_place_dp.odb
 CHECK_FLOORPLAN ?= $(RESULTS)/2_1_floorplan.odb
@@ -74,6 +100,15 @@ CHECK_LEGALIZED ?= 1
 check-floorplan:
 	CHECK_PLACED=$(CHECK_PLACED) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_LEGALIZED=$(CHECK_LEGALIZED) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# own target checks: pass-through, clock tree, threshold voltage and pin order
+CHECK_DB ?= $(RESULTS)/6_final.odb
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+check-targets:
+	CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+		CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
+		scripts/run_checks.sh $(CHECK_DB)
 
 # stack netlist with the three blocks as black boxes
 stack-synth: build/stack/results/1_synth.v

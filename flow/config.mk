@@ -42,3 +42,28 @@ export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 0
 export DMAP_REPAIR_TNS = 10
 export DMAP_REPAIR_ITERATIONS = 1000
+
+# clock trees
+export DMAP_GATE_SINKS ?= 40
+export DMAP_GATE_CELL ?= ICGx2_ASAP7_75t_L
+export DMAP_CTS_SKIP_GATED ?= 0
+export DMAP_CTS_INPUT ?= 3_4_place_dp.odb
+export DMAP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export DMAP_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export DMAP_CTS_CLUSTER_SIZE ?= 24
+export DMAP_CTS_CLUSTER_DIAMETER ?= 40
+export DMAP_CTS_OPTIONS ?= -balance_levels
+export DMAP_MAX_WIRE_LENGTH = 100
+export HOLD_SLACK_MARGIN = 10
+export DMAP_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# global route
+export DMAP_LAYER_ADJUSTMENT = 0.25
+export DMAP_CRITICAL_NETS = 10
+export DMAP_SCAN_INPUT ?= 4_1_cts.odb
+export DMAP_SCAN_OUTPUT ?= 4_1_scan.odb
+export DMAP_REPAIR_INPUT ?= 4_1_scan.odb
+export DMAP_SHIFT_INPUT ?= 4_2_cts_repair.odb
+
+# detailed route
+export DMAP_ROUTE_ITERATIONS = 64

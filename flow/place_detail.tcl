@@ -18,5 +18,6 @@ write_db $results/3_4_place_dp.odb
 
 # report timing and draw the placement
 estimate_parasitics -placement
+set stage_reports $reports/3_4_place_dp
 source $::env(DMAP_ROOT)/flow/timing_report.tcl
 source $::env(DMAP_ROOT)/flow/boxes.tcl

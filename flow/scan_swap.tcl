@@ -51,7 +51,7 @@ set leaves {}
 for {set first 0} {$first < [llength $flops]} {incr first $fanout} {
   set index [llength $leaves]
   set leaf [odb::dbInst_create $block $buffer_master scan_en_leaf_$index]
-  set net [odb::dbNet_create $block scan_en_leaf_$index]
+  set net [odb::dbNet_create $block scan_en_leaf_net_$index]
   [$leaf findITerm Y] connect $net
   foreach flop [lrange $flops $first [expr {$first + $fanout - 1}]] {
     [$flop findITerm SE] connect $net
@@ -61,7 +61,7 @@ for {set first 0} {$first < [llength $flops]} {incr first $fanout} {
 for {set first 0} {$first < [llength $leaves]} {incr first $fanout} {
   set index [expr {$first / $fanout}]
   set branch [odb::dbInst_create $block $buffer_master scan_en_branch_$index]
-  set net [odb::dbNet_create $block scan_en_branch_$index]
+  set net [odb::dbNet_create $block scan_en_branch_net_$index]
   [$branch findITerm A] connect $scan_enable
   [$branch findITerm Y] connect $net
   foreach leaf [lrange $leaves $first [expr {$first + $fanout - 1}]] {

@@ -1,6 +1,5 @@
 # Timing report at placement
 
-set stage_reports $reports/3_4_place_dp
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -1,0 +1,43 @@
+# dmap clock trees
+
+source $::env(DMAP_ROOT)/flow/load.tcl
+load_stage $results/$::env(DMAP_CTS_INPUT)
+read_constraints func
+set_dont_use $::env(DONT_USE_CELLS)
+
+# split the clock gates by location
+source $::env(DMAP_ROOT)/flow/clock_gates.tcl
+detailed_placement -max_displacement {1000 200}
+
+# Leave the split gates' own nets without buffers, so each gate drives its registers directly.
+if {$::env(DMAP_CTS_SKIP_GATED)} {
+  set gated_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  set_cts_config -skip_nets $gated_nets
+}
+
+# build the trees of both clocks
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$::env(DMAP_CTS_OPTIONS) \
+  -root_buf $::env(DMAP_CTS_ROOT_BUFFER) -buf_list $::env(DMAP_CTS_BUFFERS) \
+  -sink_clustering_size $::env(DMAP_CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(DMAP_CTS_CLUSTER_DIAMETER)
+
+# legalize the tree buffers
+detailed_placement -max_displacement {1000 200}
+check_placement -verbose
+write_db $results/4_1_cts.odb
+
+# report the tree with the budgets measured from it
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_clock_min_period
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

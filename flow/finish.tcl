@@ -1,0 +1,22 @@
+# dmap fill and hand-off files
+
+source $::env(DMAP_ROOT)/flow/load.tcl
+load_stage $results/5_2_route.odb
+
+# Rename scan-enable nets that carry their buffer's name, which a Verilog netlist can't hold. Databases placed before the swap named them apart still have them.
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^scan_en_(leaf|branch)_(\d+)$} [$net getName] -> level index]} {
+    $net rename scan_en_${level}_net_$index
+  }
+}
+
+# fill the empty sites
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+write_db $results/6_final.odb
+
+# write the layout and the netlist
+write_def $results/6_final.def
+write_verilog $results/6_final.v -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
