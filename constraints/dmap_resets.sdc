@@ -3,9 +3,9 @@
 set core_reset [get_ports rst_core_n]
 
 if {$dmap_mode eq "func"} {
-  # rst_core_n is asserted asynchronously and released through the reset synchronizers, so it is bounded by one clk_core period with no hold check.
+  # rst_core_n is asynchronous and reaches only the first stage of the core's synchronizer and the clears of the fab side's reset synchronizer, so it is bounded by one clk_core period with no hold check.
   set_max_delay 892.857 -ignore_clock_latency -from $core_reset
-  # The synchronizers take care of the release, so there is no hold requirement at the pin.
+  # The synchronizers resolve both edges, so there is no hold requirement at the pin.
   set_false_path -hold -from $core_reset
 } else {
   # In scan mode the pin drives the logic directly, so it is timed like any other clk_core input.

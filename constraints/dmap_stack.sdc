@@ -115,9 +115,9 @@ foreach k $instances {
 # core resets
 foreach k $instances {
   if {$stack_mode eq "func"} {
-    # Each rst_core_n is asserted asynchronously and released by the block's synchronizers, so it is bounded by one clk_core period.
+    # Each rst_core_n is asynchronous and reaches only the block's synchronizers, so it is bounded by one clk_core period.
     set_max_delay 892.857 -ignore_clock_latency -from [get_ports rst_core_n_$k]
-    # The synchronizers handle the release, so the pin has no hold requirement.
+    # The synchronizers resolve both edges, so the pin has no hold requirement.
     set_false_path -hold -from [get_ports rst_core_n_$k]
   } else {
     set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n_$k]

@@ -17,8 +17,8 @@ covers it. Bench runs are named by their plusargs (``+test=NAME``).
    * - R1
      - The only asynchronous-reset flop of the kit has no scan version, and a synchronous reset 0.3 ns before an edge still lets ``det_ready`` hand over a tone that is then lost
      - high
-     - Only the reset synchronizers are asynchronous and off the chains. Every other flop is a scan flop with a synchronous reset. ``rst_core_n`` gates ``det_ready``, ``pil_ready`` and ``llr_valid`` at the pins.
-     - Bench ``core_reset``: no tone accepted and lost across a core reset. Flow: the placement check counts every flop but the synchronizers as a scan flop. Chain flush simulation: later, with the stitched chains.
+     - Only the reset synchronizers are asynchronous and off the chains. Every other flop is a scan flop with a synchronous reset. ``rst_core_n`` is synchronized on assertion as well as release, and the second synchronizer stage closes ``det_ready``, ``pil_ready`` and ``llr_valid`` one clk_core edge before the logic enters reset. The fix first gated the three outputs with the pin itself. That was dropped because the pin is asynchronous, so the outputs could fall inside a neighbour's setup and hold window.
+     - Bench ``core_reset``: the ports close at the second clk_core edge after the pin falls and no transfer is taken after it. Flow: the placement check counts every flop but the synchronizers as a scan flop. Chain flush simulation: later, with the stitched chains.
    * - R2
      - ``rst_fab_n`` through a synchronizer loses a write in the first cycle after release, which HREADYOUT completes with OKAY
      - high
@@ -32,7 +32,7 @@ covers it. Bench runs are named by their plusargs (``+test=NAME``).
    * - R4
      - A commit rewrites the table while the last symbol drains, and a fab reset clears the table under a raised request
      - high
-     - A table is taken only at a packet start after the previous packet has drained. The offered table and a raised request survive a fab reset.
+     - A table is taken at a packet start after the previous packet has drained, or at once when no packet is open and the block is empty. The offered table and a raised request survive a fab reset.
      - Bench ``commit``: commit while the last symbol drains under backpressure, fab reset and core reset during a pending commit.
    * - R5
      - Two one-stream users that share a tone range get word regions a multiple of four apart, so half their tones collide

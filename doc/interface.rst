@@ -18,7 +18,7 @@ Clocks, resets and scan (west edge)
    ===============  ===  =====  ========  ===================================================
    clk_core         in   1      --        Datapath clock, 1.12 GHz
    clk_fab          in   1      --        AHB-Lite clock, 400 MHz, asynchronous to clk_core
-   rst_core_n       in   1      async     Core reset, asserted asynchronously
+   rst_core_n       in   1      async     Core reset, synchronized on assertion and release
    rst_fab_n        in   1      clk_fab   AHB-Lite bus reset, released synchronously
    scan_en          in   1      --        Scan shift enable
    scan_mode        in   1      --        Scan mode: reset pins drive the logic directly
@@ -38,7 +38,7 @@ carry a tone.
    Port             Dir  Width  Description
    ===============  ===  =====  ===================================================
    det_valid        in   1      Beat valid
-   det_ready        out  1      Beat accepted; low while ``rst_core_n`` is low
+   det_ready        out  1      Beat accepted; low in core reset
    det_i            in   24     I per lane, 12-bit two's complement
    det_q            in   24     Q per lane
    det_weight       in   16     SINR weight per lane, 8-bit unsigned
@@ -57,8 +57,8 @@ Pilot tracker (west edge, clk_core)
    Port             Dir  Width  Description
    ===============  ===  =====  ===================================================
    pil_valid        in   1      Pilot entry valid
-   pil_ready        out  1      Entry accepted; low when the FIFO is full and while
-                                ``rst_core_n`` is low
+   pil_ready        out  1      Entry accepted; low when the FIFO is full and in core
+                                reset
    pil_first        in   1      First pilot of a packet
    pil_phase        in   12     Common phase, unsigned, 2^-12 turn
    pil_slope        in   16     Phase slope, two's complement, 2^-24 turn per subcarrier
@@ -68,15 +68,16 @@ LDPC decoders (east edge, clk_core)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A beat moves when ``llr_valid`` and ``llr_ready`` are both high. Every output comes from
-a register, except that ``rst_core_n`` gates ``llr_valid``. While ``llr_valid`` is low the
-other outputs hold the last beat, and after a core reset they are 0 (``llr_data`` aside).
+a register, and ``llr_valid`` passes one gate with the core reset synchronizer's second
+stage. While ``llr_valid`` is low the other outputs hold the last beat, and after a core
+reset or a dropped symbol they are 0 (``llr_data`` aside).
 
 .. table::
 
    ===============  ===  =====  ===================================================
    Port             Dir  Width  Description
    ===============  ===  =====  ===================================================
-   llr_valid        out  1      Beat valid; low while ``rst_core_n`` is low
+   llr_valid        out  1      Beat valid; low in core reset
    llr_ready        in   1      Decoder accepts the beat
    llr_data         out  144    LLR ``n`` (0 first in codeword order) in bits
                                 ``[6n+5:6n]``, two's complement, -31 to +31; bits past
@@ -154,8 +155,8 @@ A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
    =========================  ===========  ===================================================
 
 A transfer gets ERROR when ``ahb_hsize`` is not 2, or when it writes ``NRU`` or the RU
-table while a commit is pending. ``ahb_hrdata`` is 0 outside a read's last data-phase
-cycle.
+table while a commit is pending, from the data phase of the COMMIT write until
+``COMMIT_PENDING`` falls. ``ahb_hrdata`` is 0 outside a read's last data-phase cycle.
 
 Registers
 ---------
@@ -205,7 +206,7 @@ that a register does not define read 0.
    3     TABLE_ERR       The last table taken was invalid
    8     PILOT_MISSING   Sticky: a symbol found the next packet's first pilot
    9     PILOT_EXTRA     Sticky: a pilot was discarded at a packet start
-   10    TONE_ERR        Sticky: tone order or count error
+   10    TONE_ERR        Sticky: tone order or count error, or a cut-off symbol
    11    STREAM_ERR      Sticky: stream position error
    ====  ==============  =============================================================
 
@@ -216,38 +217,63 @@ The sticky bits are cleared when the core takes a table and by a core reset.
 Outcomes where requests meet
 ----------------------------
 
+The rules behind these outcomes, with their cycle counts, are in the specification
+(Montargis-DMAP specification, sections Packets, symbols and pilots, Configuration and
+commit, and Resets).
+
 .. table::
 
    =========================================  =============================================================
    Case                                       Outcome
    =========================================  =============================================================
-   Table or NRU write while a commit is       ERROR response; the register keeps its value.
-   pending
+   Table or NRU write while a commit is       ERROR response, and the register keeps its value. This
+   pending                                    includes a write in the data phase of the COMMIT write.
    COMMIT write while a commit is pending     Ignored, OKAY.
+   Commit raised with no packet open and      The core takes the table at once. ``COMMIT_DONE`` is set and
+   the block empty                            ``COMMIT_PENDING`` clear at most nine clk_fab cycles after
+                                              the data phase of the COMMIT write, and you can write and
+                                              commit another table.
+   Commit raised while a packet is open       Pending until the packet's last codeword has been sent and
+                                              the block is empty, or until the next beat with det_sop.
    Commit raised and a beat with det_sop      The core takes the table on that beat once the previous packet
-                                              has drained; ``det_ready`` is low on the beat until then. A
-                                              commit raised after the beat was accepted waits for the next
-                                              packet.
+                                              has drained. ``det_ready`` is low on the beat until then. A
+                                              commit raised after the beat was accepted waits for that
+                                              packet to end or for the next packet start.
+   Beats without det_sop after a core         Taken and dropped with no error until a beat with det_sop.
+   reset, a take or a dropped symbol
+   Beat with det_sop while a symbol is        ``det_ready`` is low on the beat until the symbols before have
+   partly received                            left and the partial symbol is dropped (no LLR beat, not in
+                                              COUNT). The beat then starts a packet, and TONE_ERR is set
+                                              when it is accepted. It is accepted at the second edge after
+                                              it was first presented at the earliest.
    Write then read of one register,           The read returns the written value.
    back to back
    Two reads of one bank in a cycle           Never issued: the sequencer pairs or splits them. The output is
-                                              the same; COUNT shows the splits.
+                                              the same, and COUNT shows the splits.
    Read and write of one macro                Never: a buffer is written only after all its reads are issued.
-   rst_core_n falls in the cycle of a         No transfer: ``det_ready``, ``pil_ready`` and ``llr_valid`` are
-   det, pil or llr transfer                   low from the moment the pin falls.
-   rst_fab_n during a transfer                The transfer is abandoned; ``ahb_hreadyout`` is high and
+   rst_core_n falls                           A transfer can still be taken at the first and second
+                                              clk_core edges after the pin falls. ``det_ready``,
+                                              ``pil_ready`` and ``llr_valid`` are low from the second edge,
+                                              and the logic enters reset at the third. Transfers taken at
+                                              the first two edges are dropped with the block's contents.
+   rst_fab_n during a transfer                The transfer is abandoned. ``ahb_hreadyout`` is high and
                                               ``ahb_hresp`` OKAY while the reset is asserted.
    First cycle after rst_fab_n rises          A transfer is taken like any other.
-   First cycles after rst_core_n rises        ``det_ready``, ``pil_ready`` stay low until the synchronizer
-                                              releases the logic (two clk_core edges); then ``pil_ready`` is
-                                              high, and ``det_ready`` is high except on a beat with det_sop
-                                              before a table is taken. ``llr_valid`` stays low until data.
-   rst_fab_n during a pending commit          The request and the table are kept; the commit completes and
+   First cycles after rst_core_n rises        No transfer is taken at the first two clk_core edges, and the
+                                              logic leaves reset at the second. From the third edge
+                                              ``pil_ready`` is high, ``det_ready`` is high except on a beat
+                                              with det_sop before a table is taken, and ``llr_valid`` stays
+                                              low until data.
+   rst_fab_n during a pending commit          The request and the table are kept. The commit completes and
                                               sets COMMIT_DONE.
-   rst_core_n during a pending commit         The request stays up; the core takes the table at the first
-                                              packet start after its reset.
-   Both resets together                       Everything returns to reset; no commit is pending.
+   rst_core_n during a pending commit         The request stays up, and the core takes the table as soon as
+                                              it leaves reset. If the core took the table just before the
+                                              reset and the acknowledge had already crossed, the commit
+                                              completes with TABLE_VALID clear, and you commit it again.
+   Both resets together                       Everything returns to reset and no commit is pending. Hold
+                                              both for at least four clk_fab cycles with both clocks
+                                              running.
    Core reset in mid-packet                   Tones, reads and beats in flight are dropped. The detector
-                                              must start again with a packet start; a symbol that was only
-                                              partly sent is lost.
+                                              must start again with a packet start, and a symbol that was
+                                              only partly sent is lost.
    =========================================  =============================================================

@@ -12,8 +12,9 @@ Hierarchy
    ===================  ==========================================================
    Module               Contents
    ===================  ==========================================================
-   dmap                 Top: reset gating of the handshake outputs, scan ports
-   dmap_reset_sync      Two-stage reset synchronizer with scan bypass
+   dmap                 Top: core reset synchronizer and port gate, scan ports
+   dmap_reset_sync      Two-stage reset synchronizer with scan bypass, for the fab
+                        side's view of the core reset
    dmap_sync            Two-stage synchronizer of one bit
    dmap_clock_gate      Integrated clock gate with test enable
    dmap_sram            Wrapper of ``fakeram7_256x256``
@@ -32,7 +33,18 @@ Hierarchy
    ===================  ==========================================================
 
 Every flip-flop is reset synchronously, or not at all where its value is never read
-before it is written, except in the two synchronizer wrappers.
+before it is written, except in ``dmap_reset_sync``.
+
+Core reset
+----------
+
+``dmap`` samples ``rst_core_n`` in a ``dmap_sync`` (stages 1 and 2) followed by one more
+flop (stage 3). Stage 2 is ``ports_open``: it gates ``det_ready``, ``pil_ready`` and
+``llr_valid`` at the ports, and ``det_valid``, ``pil_valid`` and ``llr_ready`` on their
+way in, so the units count exactly the transfers seen at the ports. ``core_reset`` is
+high while stages 2 and 3 are both low, or follows the pin in scan mode. The readout gets
+its own registered copy, one cycle later, which ``symbol_drop`` also raises for one
+cycle.
 
 Active table
 ------------
@@ -82,20 +94,42 @@ Status between units
    ==================  ===============  ===============================================
    readout_idle        dmap_readout     No tone, word, read or beat of any symbol is
                                         left, the write FIFO and gathers are empty
-   symbol_done         dmap_readout     Pulse: the last beat of a symbol left
+   codewords_ended     dmap_readout     Every entry below NRU has formed the beat with
+                                        the last LLR of its last codeword since the
+                                        last packet start (see below)
+   symbol_done         dmap_readout     Pulse: the last beat of a symbol left; the
+                                        input unit counts the symbols it holds
+   symbol_drop         dmap_input       Pulse: reset the readout for one cycle to drop
+                                        a symbol cut off by a packet start
    pair_split          dmap_readout     Pulse: a read pair was split by a bank conflict
    error_*             dmap_input       Pulses: PILOT_MISSING, PILOT_EXTRA, TONE_ERR,
                                         STREAM_ERR
    ==================  ===============  ===============================================
 
-The input unit takes a pending commit on a beat with ``det_sop`` only when its own
-pipeline is empty and ``readout_idle`` is high.
+The input unit takes a pending commit only when its own pipeline is empty, no symbol
+is partly received and ``readout_idle`` is high, and then either on a waiting beat with
+``det_sop`` or when no packet is open. It reads ``codewords_ended`` only then, because
+the deparser has seen every packet start by the time the block is empty.
+
+``codewords_ended`` comes from the deparser through the readout. It is driven from
+flops and is 1 after reset. The first beat of a packet (entry 0 with ``llr_first``)
+clears it, and it is set again once, for every entry below NRU with ``NCW`` over 0, the
+beat holding the end of codeword ``NCW`` - 1 has been formed. It may follow a beat when
+the beat is formed or when it leaves the port, but it must be settled one edge after the
+beat's handshake at the port, and it never changes while the deparser is idle. A take
+needs no action in it.
+
+A beat with ``det_sop`` in mid-symbol is held while the input unit counts the symbols
+it has sent to the readout against ``symbol_done``. When none is left and its own
+pipeline is empty, it raises ``symbol_drop``. The readout's reset then clears the
+partial symbol from the tone buffer, the sequencer and the deparser, and the beat is
+taken as a packet start.
 
 Output interface (dmap_readout to the llr ports)
 ------------------------------------------------
 
 The output FIFO in the deparser drives ``llr_*`` from registers. ``dmap`` only ANDs
-``llr_valid`` with ``rst_core_n``.
+``llr_valid`` and ``llr_ready`` with ``ports_open``.
 
 Read side
 ---------

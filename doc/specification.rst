@@ -173,12 +173,12 @@ writes never collide.
 Ping-pong
 ^^^^^^^^^
 
-Symbols alternate between the buffers, starting with A after a core reset. A buffer
-is handed to the read side in the cycle after its last word is written. The input may
-accept the next symbol's tones at once, but a word is written into a buffer only once
-the read side has issued every read of that buffer's previous symbol. Because a word
-needs at least four cycles of tones, this costs no cycle when the read side keeps up.
-Reads and writes therefore never meet in one macro.
+Symbols alternate between the buffers, starting with A after a core reset or a dropped
+symbol. A buffer is handed to the read side in the cycle after its last word is written.
+The input may accept the next symbol's tones at once, but a word is written into a buffer
+only once the read side has issued every read of that buffer's previous symbol. Because a
+word needs at least four cycles of tones, this costs no cycle when the read side keeps
+up. Reads and writes therefore never meet in one macro.
 
 Codeword order
 --------------
@@ -264,6 +264,12 @@ order, for each data-tone index ``t`` in ascending order, the tone of each strea
 of the range (0 then 1), two tones per beat in lane order. ``det_sop`` marks the first
 beat of a packet and ``det_eos`` the last beat of each symbol.
 
+A beat without ``det_sop`` belongs to the packet that the last ``det_sop`` started. No
+packet is started after a core reset, after a take of a table (see Configuration and
+commit) or after a dropped symbol (below). Beats without ``det_sop`` are then taken and
+dropped, with no error, until a beat with ``det_sop`` arrives. The codeword counts and
+``llr_first`` therefore always start at a beat with ``det_sop``.
+
 The input unit counts the tones, so the tone's place in the buffer never depends on
 ``det_tone``. It checks that ``det_stream`` equals the expected stream position and that
 ``det_tone`` rises within each range and stream position, and flags errors in the status:
@@ -275,10 +281,12 @@ The input unit counts the tones, so the tone's place in the buffer never depends
    ===================  ====================================================  ==========================================
    STREAM_ERR           ``det_stream`` differs from the expected position     None, the tone is stored where counted
    TONE_ERR             ``det_tone`` does not rise within a range and stream  None
-   TONE_ERR             ``det_eos`` before the symbol's last tone             The symbol ends there; its missing tones
-                                                                              are stale and it is drained in full
-   TONE_ERR             a beat after the symbol's last tone without eos       The beat is dropped; the symbol ends at
-                                                                              the next ``det_eos``
+   TONE_ERR             ``det_eos`` before the symbol's last tone             The symbol ends there. Its missing tones
+                                                                              are stale and it is drained in full.
+   TONE_ERR             a beat after the symbol's last tone without eos       The beat is dropped and the symbol ends
+                                                                              at the next ``det_eos``
+   TONE_ERR             a beat with ``det_sop`` after the first beat of a     The symbol is cut off and dropped, and the
+                        symbol and before its ``det_eos`` beat                beat starts a packet (see below)
    ===================  ====================================================  ==========================================
 
 Each symbol takes one pilot entry from a two-entry FIFO. An entry holds the common phase,
@@ -290,22 +298,77 @@ the slope and ``pil_first``, which the tracker sets on the first pilot of a pack
   PILOT_EXTRA, until an entry with ``pil_first`` is at the head. That entry is used.
 - On the first beat of a later symbol of the packet, an entry with ``pil_first`` at the
   head belongs to the next packet. The symbol is derotated with the previous symbol's
-  pilot and PILOT_MISSING is set; the entry stays. Otherwise the head is used.
+  pilot and PILOT_MISSING is set. The entry stays. Otherwise the head is used.
 - The entry used is removed from the FIFO.
 
 A pilot sent twice is therefore found at the next packet start, and the symbols
 between use pilots one symbol late.
 
+Symbols cut off by a packet start
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A beat with ``det_sop`` that is presented after the first beat of a symbol and before its
+``det_eos`` beat cuts that symbol off. ``det_ready`` is low on the beat while the block
+does the following:
+
+#. It waits until every symbol before the cut one has left the block, which is one
+   cycle after the handshake of its last LLR beat, and until every beat accepted so far
+   has reached the tone buffer.
+#. It drops the cut symbol in one cycle. Its gathered tones are discarded, it is never
+   read, it gives no LLR beat and COUNT does not count it. If every tone of the symbol
+   had arrived and only ``det_eos`` was missing, the symbol was complete and has been
+   drained as usual, so nothing is lost.
+#. From the next cycle the beat is a packet start under the usual rules. It waits for a
+   valid table and for a pending commit to be taken, and pilot entries without
+   ``pil_first`` are discarded, each setting PILOT_EXTRA.
+
+The pilot entry that the cut symbol took is not returned to the FIFO. The drop ends the
+cut packet, so a pending commit is taken right after it, before the beat with ``det_sop``
+is accepted. TONE_ERR is set when that beat is accepted, so the take does not clear it.
+
+With a valid table, no commit pending, an entry with ``pil_first`` at the head of the pilot
+FIFO and a write credit, the beat is accepted at the latest of these clk_core edges:
+
+- the second edge after the first edge at which it was presented
+- the third edge after the handshake of the last LLR beat of the symbols before the cut
+  one
+- the tenth edge after the last beat of the cut symbol was accepted, or later while the
+  tone buffer holds that beat back because the buffer it goes to is still being read.
+
 Configuration and commit
 ------------------------
 
 You write the RU table and ``NRU`` over AHB-Lite and then set ``CTRL.COMMIT``. The table
-crosses to clk_core by a four-phase request and acknowledge handshake and is held
-stable while the request is up; a write to the table or ``NRU`` while a commit is
-pending gets an error response. The core takes the table only on a beat with
-``det_sop``, once the previous packet has fully drained (no tone, read or LLR beat of it
-left in the block). Until then ``det_ready`` is low on that beat. If no commit is
-pending, the packet uses the active table.
+and ``NRU`` are the only configuration that crosses to clk_core. They cross by a
+four-phase request and acknowledge handshake and are held stable while the commit is
+pending, from the data phase of the COMMIT write until ``COMMIT_PENDING`` falls. A write
+to the table or ``NRU`` in that time gets an error response and changes nothing. This
+includes a write whose address phase falls in the data phase of the COMMIT write. A fab
+reset keeps the table, ``NRU`` and a raised request.
+
+A packet is open from its ``det_sop`` beat until every entry below ``NRU`` of the active
+table has sent the last LLR of its last codeword (``NCW`` codewords). An entry with
+``NCW`` = 0 counts as ended. No packet is open after a core reset, a take or a dropped
+symbol. The core takes a pending table in one of two ways:
+
+- at once, when no packet is open and the block holds nothing: no tone of a partly
+  received symbol, no symbol waiting or being read, no read in flight and no LLR beat in
+  the deparser or the output FIFO
+- on a beat with ``det_sop``, once every symbol of the previous packet has left the
+  block. ``det_ready`` is low on that beat until then.
+
+A commit that you make while the block is idle between packets therefore completes at
+once, and you can then write and commit another table. With the block idle,
+``COMMIT_PENDING`` is clear and ``COMMIT_DONE`` set at most nine clk_fab cycles after the
+data phase of the COMMIT write. A commit made while a packet is open stays pending until
+the packet has ended and the block is empty, or until the next beat with ``det_sop``. If
+no commit is pending, a packet uses the active table.
+
+A take ends the packet, so symbols without ``det_sop`` that arrive after it are dropped
+(see Packets, symbols and pilots). The codeword count of every entry therefore restarts
+only at a beat with ``det_sop``, together with ``llr_first``. Symbols of a packet whose
+codewords have all ended still belong to it until a take, and their LLRs belong to no
+codeword.
 
 When it takes a table the core checks it and computes the range bases. A table is
 invalid if ``NRU`` is 0 or over 16, an entry's ``BITS`` is not one of the seven values,
@@ -325,21 +388,37 @@ Each clock domain has its own active-low reset. A reset of one domain alone does
    ===============  ==================================================================  =================================
    Reset            Core side                                                           Fab side
    ===============  ==================================================================  =================================
-   ``rst_core_n``   Empties both buffers, every pipeline and the output FIFO; marks     Keeps every register. The status
-                    the active table invalid; clears sticky errors and counters;        shows the core's cleared errors
-                    ``det_ready``, ``pil_ready`` and ``llr_valid`` are low from the     once they have crossed.
-                    moment it is asserted until the logic leaves reset
+   ``rst_core_n``   Empties both buffers, every pipeline and the output FIFO. Marks     Keeps every register. The status
+                    the active table invalid and clears sticky errors and counters.     shows the core's cleared errors
+                    Closes ``det_ready``, ``pil_ready`` and ``llr_valid`` one           once they have crossed.
+                    clk_core edge before the logic enters reset.
    ``rst_fab_n``    Nothing                                                             Clears the status copy, the
-                                                                                        counters and the bus state; keeps
+                                                                                        counters and the bus state. Keeps
                                                                                         the RU table, NRU and a raised
-                                                                                        commit request
+                                                                                        commit request.
    ===============  ==================================================================  =================================
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage
-synchronizer. Its pin also gates ``det_ready``, ``pil_ready`` and ``llr_valid``, so no
-transfer is accepted from the moment it is asserted. After release the core waits for a
-packet start and a committed table. A commit request that is raised during or before
-the core reset is taken at the first packet start after it.
+``rst_core_n`` is synchronized to clk_core on assertion as well as on release. The pin
+drives only the first stage of a two-stage synchronizer, which a third stage follows,
+and the fab side's own view of it (below). The second stage closes ``det_ready``,
+``pil_ready`` and ``llr_valid`` through a gate fed only from flops, so these change only
+at clk_core edges. The logic is in reset while the second and third stages are both low.
+Counting clk_core edges from the first one after the pin changes:
+
+- After the pin falls, a transfer can still be taken at the first and second edges.
+  ``det_ready``, ``pil_ready`` and ``llr_valid`` are low from the second edge on, and the
+  logic enters reset at the third. Transfers taken at the first two edges are dropped
+  with the rest of the block's contents.
+- After the pin rises, no transfer is taken at the first two edges, and the logic leaves
+  reset at the second. From the third edge ``pil_ready`` is high, ``det_ready`` is high
+  except on a beat with ``det_sop`` before a table is taken, and ``llr_valid`` stays low
+  until there is data.
+
+Hold ``rst_core_n`` low for at least three clk_core cycles. A shorter pulse may close the
+ports for a cycle or two without resetting the logic, and no transfer is lost then.
+clk_core must run while ``rst_core_n`` is low, because the ports close and the logic
+enters reset only at its edges. After release no packet is open, so a commit request that
+was raised during or before the core reset is taken as soon as the logic leaves reset.
 
 ``rst_fab_n`` is the AHB-Lite bus reset, released synchronously to clk_fab. It drives
 the fab logic directly, so a transfer in the first clk_fab cycle after release is taken
@@ -347,11 +426,18 @@ like any other. While it is asserted ``ahb_hreadyout`` is high and ``ahb_hresp``
 OKAY. It returns the status copy, the counters and the bus state to their reset values.
 The RU table and ``NRU`` have no reset. A raised commit request is kept through a fab
 reset until the core acknowledges it, so a raised commit always completes and
-``STATUS.COMMIT_DONE`` says so. When both resets are asserted together (at power-up)
-the commit handshake returns to idle.
+``STATUS.COMMIT_DONE`` says so.
+
+The fab side sees ``rst_core_n`` through a reset synchronizer of its own, which asserts
+at once. While both resets are asserted it clears the commit request, the acknowledge it
+has seen and ``COMMIT_DONE``, so no commit is pending after power-up. At power-up, assert
+both resets together and hold them for at least four clk_fab cycles with both clocks
+running at their functional periods. The core needs five clk_core edges to reset every
+flop, and the fab side then needs two clk_fab edges to see the core's cleared
+acknowledge and status through its synchronizers. Four clk_fab cycles cover both.
 
 In scan mode (``scan_mode`` = 1) both reset pins drive the logic directly, bypassing the
-synchronizers.
+synchronizers. The handshake ports are still closed by the second synchronizer stage.
 
 Clocks and modes
 ----------------

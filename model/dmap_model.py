@@ -497,6 +497,8 @@ class Model:
         head = 0
         previous_pilot = None
         symbol = -1
+        buffer = 0
+        finished = 0
         packet_first = False
         states = [CodewordState() for _ in self.table.entries]
         beats = []
@@ -506,6 +508,19 @@ class Model:
         total = len(self.sequence)
 
         for number, det in enumerate(det_beats):
+            # A packet start cuts the open symbol off. The symbol is drained if all its
+            # tones came, else dropped unread, and the next symbol writes buffer A.
+            if open_symbol is not None and det.sop:
+                status |= TONE_ERR
+                if open_symbol["count"] >= total:
+                    produced = self.finish_symbol(open_symbol, pilot, symbol, buffer, states, packet_first)
+                    beats += produced
+                    symbol_beats.append(len(produced))
+                    symbol_pilots.append(pilot)
+                    finished += 1
+                buffer = 0
+                open_symbol = None
+
             if open_symbol is None:
                 # take a pilot entry at the symbol's first beat
                 if det.sop:
@@ -536,8 +551,6 @@ class Model:
                 symbol += 1
                 open_symbol = {"count": 0, "last": {}, "slots": [], "i": [], "q": [],
                                "weight": [], "tone": []}
-            elif det.sop:
-                raise ValueError(f"beat {number}: det_sop inside a symbol")
 
             # drop a beat past the symbol's last tone
             if open_symbol["count"] >= total:
@@ -563,21 +576,20 @@ class Model:
                 continue
             if open_symbol["count"] < total:
                 status |= TONE_ERR
-            produced = self.finish_symbol(open_symbol, pilot, symbol, states, packet_first)
+            produced = self.finish_symbol(open_symbol, pilot, symbol, buffer, states, packet_first)
             beats += produced
             symbol_beats.append(len(produced))
             symbol_pilots.append(pilot)
+            finished += 1
+            buffer ^= 1
             open_symbol = None
 
         if open_symbol is not None:
             raise ValueError("detector beats end inside a symbol")
-        symbols = symbol + 1
-        return Result(beats, status, self.splits_per_symbol * symbols, symbols, symbol_beats,
+        return Result(beats, status, self.splits_per_symbol * finished, finished, symbol_beats,
                       symbol_pilots, len(pilots) - head)
 
-    def finish_symbol(self, open_symbol, pilot, symbol, states, packet_first):
-        buffer = symbol % 2
-
+    def finish_symbol(self, open_symbol, pilot, symbol, buffer, states, packet_first):
         # derotate and write the tones that arrived
         if open_symbol["slots"]:
             i, q = derotate(open_symbol["i"], open_symbol["q"], pilot.phase,

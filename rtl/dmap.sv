@@ -6,7 +6,11 @@ module dmap
   // clocks, resets and scan
   input  logic                  clk_core,
   input  logic                  clk_fab,
+  // rst_core_n feeds both the core's synchronizer and the asynchronous clears
+  // of the fab side's reset synchronizer, so the mixed use is waived.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                  rst_fab_n,
   input  logic                  scan_en,
   input  logic                  scan_mode,
@@ -79,17 +83,29 @@ module dmap
   // chains are stitched in the layout
   assign scan_out = 8'd0;
 
-  // synchronize the core reset
+  // synchronize the core reset on both edges
+  logic core_active_sync;
+  logic core_active_late;
+  logic ports_open;
   logic core_reset;
   logic fab_reset;
 
-  dmap_reset_sync u_core_reset (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .scan_mode (scan_mode),
-    .reset     (core_reset)
+  dmap_sync u_core_reset_sync (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (core_active_sync)
   );
 
+  always_ff @(posedge clk_core) begin
+    core_active_late <= core_active_sync;
+  end
+
+  // Close the handshake ports with the second stage and hold the logic in
+  // reset while the second and third stages are both low. The ports then
+  // change only at clk_core edges, close one edge before the logic enters
+  // reset and open with its release.
+  assign ports_open = core_active_sync;
+  assign core_reset = scan_mode ? !rst_core_n : !(core_active_sync || core_active_late);
   assign fab_reset = !rst_fab_n;
 
   // connect the registers
@@ -192,9 +208,13 @@ module dmap
   );
 
   // take detector and pilot beats
+  logic                    input_det_valid;
+  logic                    input_pil_valid;
   logic                    input_det_ready;
   logic                    input_pil_ready;
   logic                    readout_idle;
+  logic                    codewords_ended;
+  logic                    symbol_drop;
   logic                    rot_valid;
   logic [LANES-1:0][11:0]  rot_i;
   logic [LANES-1:0][11:0]  rot_q;
@@ -211,10 +231,15 @@ module dmap
   logic                    wr_packet_first;
   logic                    wr_credit;
 
+  // Gate the valid inputs as well as the ready outputs, so that the input unit
+  // counts exactly the transfers seen at the ports while they are closed.
+  assign input_det_valid = det_valid && ports_open;
+  assign input_pil_valid = pil_valid && ports_open;
+
   dmap_input u_input (
     .clk                 (clk_core),
     .reset               (core_reset),
-    .det_valid           (det_valid),
+    .det_valid           (input_det_valid),
     .det_ready           (input_det_ready),
     .det_i               (det_i),
     .det_q               (det_q),
@@ -223,7 +248,7 @@ module dmap
     .det_tone            (det_tone),
     .det_sop             (det_sop),
     .det_eos             (det_eos),
-    .pil_valid           (pil_valid),
+    .pil_valid           (input_pil_valid),
     .pil_ready           (input_pil_ready),
     .pil_first           (pil_first),
     .pil_phase           (pil_phase),
@@ -235,6 +260,9 @@ module dmap
     .commit_request      (commit_request),
     .take                (take),
     .readout_idle        (readout_idle),
+    .codewords_ended     (codewords_ended),
+    .symbol_done         (symbol_done),
+    .symbol_drop         (symbol_drop),
     .rot_valid           (rot_valid),
     .rot_i               (rot_i),
     .rot_q               (rot_q),
@@ -256,8 +284,8 @@ module dmap
   );
 
   // no transfer while the core is in reset
-  assign det_ready = input_det_ready && rst_core_n;
-  assign pil_ready = input_pil_ready && rst_core_n;
+  assign det_ready = input_det_ready && ports_open;
+  assign pil_ready = input_pil_ready && ports_open;
 
   // derotate each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -280,16 +308,19 @@ module dmap
   logic readout_llr_valid;
 
   // Give the readout its own copy of the core reset, one cycle later, so that its
-  // large fanout starts from a register of its own. Scan mode takes the pin, as the
-  // synchronizer does.
+  // large fanout starts from a register of its own. A symbol cut off by a packet
+  // start is dropped by one cycle of this reset. Scan mode takes the pin, as the
+  // rest of the core does.
   logic readout_reset_q;
   logic readout_reset;
+  logic readout_llr_ready;
 
   always_ff @(posedge clk_core) begin
-    readout_reset_q <= core_reset;
+    readout_reset_q <= core_reset || symbol_drop;
   end
 
   assign readout_reset = scan_mode ? !rst_core_n : readout_reset_q;
+  assign readout_llr_ready = llr_ready && ports_open;
 
   dmap_readout u_readout (
     .clk             (clk_core),
@@ -308,9 +339,10 @@ module dmap
     .wr_credit       (wr_credit),
     .readout_idle    (readout_idle),
     .symbol_done     (symbol_done),
+    .codewords_ended (codewords_ended),
     .pair_split      (pair_split),
     .llr_valid       (readout_llr_valid),
-    .llr_ready       (llr_ready),
+    .llr_ready       (readout_llr_ready),
     .llr_data        (llr_data),
     .llr_count       (llr_count),
     .llr_ru          (llr_ru),
@@ -321,6 +353,6 @@ module dmap
     .llr_sym_last    (llr_sym_last)
   );
 
-  assign llr_valid = readout_llr_valid && rst_core_n;
+  assign llr_valid = readout_llr_valid && ports_open;
 
 endmodule

@@ -32,6 +32,9 @@ module dmap_input
   input  logic                     commit_request,
   output logic                     take,
   input  logic                     readout_idle,
+  input  logic                     codewords_ended,
+  input  logic                     symbol_done,
+  output logic                     symbol_drop,
 
   // derotators
   output logic                     rot_valid,
@@ -78,25 +81,34 @@ module dmap_input
 
   // track packets and symbols at the pins
   logic expect_first;
-  logic packet_open;
+  logic packet_started;
   logic first_symbol;
   logic starts_packet;
   logic starts_symbol;
   logic idle_beat;
+  logic take_next;
+  logic symbol_drop_next;
+  logic expect_first_next;
+  logic packet_started_next;
 
   assign starts_packet = expect_first && det_sop;
-  assign starts_symbol = expect_first && (det_sop || packet_open);
-  assign idle_beat = expect_first && !det_sop && !packet_open;
+  assign starts_symbol = expect_first && (det_sop || packet_started);
+  assign idle_beat = expect_first && !det_sop && !packet_started;
+
+  // A take or a dropped symbol ends the packet, so that later beats without
+  // det_sop are dropped as they are after a core reset.
+  assign expect_first_next = accept ? idle_beat || det_eos : expect_first || symbol_drop_next;
+  assign packet_started_next = accept ? packet_started || starts_packet : packet_started && !take_next && !symbol_drop_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       expect_first <= 1'b1;
-      packet_open <= 1'b0;
+      packet_started <= 1'b0;
       first_symbol <= 1'b0;
-    end else if (accept) begin
-      expect_first <= idle_beat || det_eos;
-      packet_open <= packet_open || starts_packet;
-      if (starts_symbol) begin
+    end else begin
+      expect_first <= expect_first_next;
+      packet_started <= packet_started_next;
+      if (accept && starts_symbol) begin
         first_symbol <= det_sop;
       end
     end
@@ -173,16 +185,21 @@ module dmap_input
     end
   end
 
-  // take the table at a packet start
+  // take the table between packets or at a packet start
   logic [4:0] credits;
   logic sop_waiting;
   logic pipeline_empty;
-  logic take_next;
+  logic block_empty;
+  logic packet_ended;
   logic sop_ok_next;
 
+  // The deparser's flag is read only with the block empty, when it has seen
+  // every packet start accepted so far.
   assign pipeline_empty = credits == 5'(WRITE_FIFO_DEPTH);
+  assign block_empty = expect_first && pipeline_empty && readout_idle;
+  assign packet_ended = !packet_started || codewords_ended;
   assign discard = sop_waiting && !commit_request && !take && table_valid && !table_busy && pilot_count != 2'd0 && !pilot_first[read_pointer];
-  assign take_next = sop_waiting && !accept && commit_request && !take && !table_busy && pipeline_empty && readout_idle;
+  assign take_next = commit_request && !take && !table_busy && !accept && block_empty && (sop_waiting || packet_ended);
   assign sop_ok_next = table_valid && !table_busy && !commit_request && !take_next && head_first_next;
 
   always_ff @(posedge clk) begin
@@ -209,13 +226,34 @@ module dmap_input
     end
   end
 
+  // drop a symbol that a packet start cuts off
+  logic       cut_waiting;
+  logic       cut_reported;
+  logic [4:0] symbols_held;
+
+  // Wait until the symbols before it have left and its own beats have reached
+  // the tone buffer, because the readout is reset to drop it.
+  assign symbol_drop_next = cut_waiting && !accept && pipeline_empty && symbols_held == 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cut_waiting <= 1'b0;
+      cut_reported <= 1'b0;
+      symbol_drop <= 1'b0;
+      symbols_held <= 5'd0;
+    end else begin
+      cut_waiting <= det_valid && det_sop && !expect_first && !accept && !symbol_drop_next;
+      symbol_drop <= symbol_drop_next;
+      symbols_held <= symbols_held + 5'(wr_valid && wr_symbol_end) - 5'(symbol_done);
+      if (symbol_drop_next) begin
+        cut_reported <= 1'b1;
+      end else if (accept) begin
+        cut_reported <= 1'b0;
+      end
+    end
+  end
+
   // register the ready flags for the next beat
-  logic expect_first_next;
-  logic packet_open_next;
-
-  assign expect_first_next = accept ? idle_beat || det_eos : expect_first;
-  assign packet_open_next = packet_open || (accept && starts_packet);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_ok <= 1'b1;
@@ -223,8 +261,8 @@ module dmap_input
       other_ready <= 1'b1;
     end else begin
       credit_ok <= credits_next != 5'd0;
-      sop_ready <= !expect_first_next || sop_ok_next;
-      other_ready <= !(expect_first_next && packet_open_next) || pilot_count_next != 2'd0;
+      sop_ready <= expect_first_next && sop_ok_next;
+      other_ready <= !(expect_first_next && packet_started_next) || pilot_count_next != 2'd0;
     end
   end
 
@@ -242,7 +280,6 @@ module dmap_input
   // register the detector pins
   logic             s0_symbol_start;
   logic             s0_idle;
-  logic             s0_stray_sop;
   logic             s0_eos;
   logic             s0_packet_first;
   logic [1:0]       s0_stream;
@@ -263,7 +300,6 @@ module dmap_input
     s0_stream <= det_stream;
     s0_symbol_start <= starts_symbol;
     s0_idle <= idle_beat;
-    s0_stray_sop <= det_sop && !expect_first;
     s0_eos <= det_eos;
     s0_packet_first <= starts_packet || (!starts_symbol && first_symbol);
   end
@@ -441,7 +477,7 @@ module dmap_input
       drop_return <= 1'b0;
     end else begin
       error_stream <= beat && stream_wrong;
-      error_tone <= rot_valid && !s0_idle && (dropped || s0_stray_sop || (s0_eos && !symbol_last) || order_wrong);
+      error_tone <= (rot_valid && !s0_idle && (dropped || (s0_eos && !symbol_last) || order_wrong)) || (accept && cut_reported);
       drop_return <= rot_valid && dropped;
     end
   end

@@ -127,12 +127,27 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(result.status, dm.TONE_ERR)
         self.assertEqual(packed(good), packed(result))
 
-    def test_sop_inside_a_symbol_is_refused(self):
-        symbols, pilots = build([1])
+    def test_packet_start_drops_a_partial_symbol(self):
+        symbols, pilots = build([2, 1])
+        good = run(gc.flatten(symbols), pilots)
         beats = copy_beats(symbols)
-        beats[0][4].sop = True
-        with self.assertRaises(ValueError):
-            run(beats[0], pilots)
+        beats[1] = beats[1][:4]
+        result = run([beat for group in beats for beat in group], pilots)
+        per_symbol = good.symbol_beats[0]
+        self.assertEqual(result.status, dm.TONE_ERR)
+        self.assertEqual(result.symbols, 2)
+        self.assertEqual(result.symbol_pilots, [pilots[0], pilots[2]])
+        self.assertEqual(packed(result), packed(good)[:per_symbol] + packed(good)[2 * per_symbol:])
+
+    def test_packet_start_after_every_tone_drains_the_symbol(self):
+        symbols, pilots = build([2, 1])
+        good = run(gc.flatten(symbols), pilots)
+        beats = copy_beats(symbols)
+        beats[1][-1].eos = False
+        result = run([beat for group in beats for beat in group], pilots)
+        self.assertEqual(result.status, dm.TONE_ERR)
+        self.assertEqual(result.symbols, 3)
+        self.assertEqual(packed(result), packed(good))
 
     def test_first_symbol_needs_sop(self):
         symbols, pilots = build([1])
