@@ -13,6 +13,11 @@ module dmap_tb;
   localparam realtime CORE_SKEW = 0.1;
   localparam realtime FAB_SKEW = 0.2;
   localparam realtime RESET_SKEW = 0.3;
+  localparam realtime RESET_LEAD = 0.005;
+
+  localparam int COMMIT_FAB_CYCLES = 40;
+  localparam int CUT_BEATS = 1000;
+  localparam int CUT_WAIT_CYCLES = 32;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -210,8 +215,20 @@ module dmap_tb;
   int           pil_offset;
   int           pil_limit;
   int           pil_gap_percent;
-  int           core_edges_since_release;
+  int           det_cut_at;
+  int           det_cut_to;
+  int           det_sop_at;
   logic [2:0]   outputs_at_reset;
+
+  // core reset synchronizer as the ports see it, bit 0 taking the pin
+  logic [2:0]   core_sync;
+  int           core_sync_edges;
+  bit           core_logic_reset;
+  realtime      core_edge_time;
+  realtime      reset_pin_time;
+  int           reset_beats;
+  int           reset_pilots;
+  int           reset_llr_beats;
 
   // LLR stream
   int           llr_accepted;
@@ -222,6 +239,7 @@ module dmap_tb;
   int           llr_stall_cycles;
   bit           llr_held;
   logic [161:0] llr_held_value;
+  string        llr_note;
 
   // AHB-Lite master
   typedef struct packed {
@@ -330,7 +348,9 @@ module dmap_tb;
     low = period_ns - high;
     clk_core = 1'b0;
     forever begin
-      #(low) clk_core = 1'b1;
+      #(low);
+      core_edge_time = $realtime;
+      clk_core = 1'b1;
       #(high) clk_core = 1'b0;
     end
   end
@@ -409,8 +429,18 @@ module dmap_tb;
     pil_offset = 0;
     pil_limit = 0;
     pil_gap_percent = 0;
-    core_edges_since_release = 0;
+    det_cut_at = -1;
+    det_cut_to = 0;
+    det_sop_at = -1;
     outputs_at_reset = '0;
+    core_sync = 3'b000;
+    core_sync_edges = 0;
+    core_logic_reset = 1'b0;
+    core_edge_time = 0.0;
+    reset_pin_time = -1.0;
+    reset_beats = 0;
+    reset_pilots = 0;
+    reset_llr_beats = 0;
     llr_accepted = 0;
     llr_offset = 0;
     ready_mode = READY_HIGH;
@@ -419,6 +449,7 @@ module dmap_tb;
     llr_stall_cycles = 0;
     llr_held = 1'b0;
     llr_held_value = '0;
+    llr_note = "";
     ops = 0;
     ahb_engine_active = 1'b0;
     ahb_requests = 0;
@@ -559,7 +590,7 @@ module dmap_tb;
         det_weight = {beat[63:56], beat[55:48]};
         det_tone = {beat[87:76], beat[75:64]};
         det_stream = {beat[89], beat[88]};
-        det_sop = beat[90];
+        det_sop = beat[90] || index == det_sop_at;
         det_eos = beat[91];
       end else begin
         det_valid = 1'b0;
@@ -596,33 +627,67 @@ module dmap_tb;
     end
   end
 
-  // No transfer while rst_core_n is low or in the two edges that the
-  // synchronizer needs, then pil_ready is high with the pilot FIFO empty.
+  // The pin passes three flops on clk_core. The ports are closed while the
+  // second or third is low, and the logic is in reset while the third is low.
+  // The model starts closed but is judged only once the pin has reached its
+  // third stage, because the gate-level runs start the real flops from random
+  // or all-ones values.
   always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      if (det_ready !== 1'b0) error("det_ready high during core reset");
-      if (pil_ready !== 1'b0) error("pil_ready high during core reset");
-      if (llr_valid !== 1'b0) error("llr_valid high during core reset");
-      core_edges_since_release <= 0;
-    end else begin
-      if (core_edges_since_release < 2) begin
-        if (det_ready !== 1'b0) error($sformatf("det_ready high at edge %0d after core reset release", core_edges_since_release + 1));
-        if (pil_ready !== 1'b0) error($sformatf("pil_ready high at edge %0d after core reset release", core_edges_since_release + 1));
-      end
-      if (core_edges_since_release == 2 && pil_ready !== 1'b1)
-        error("pil_ready low at the third edge after core reset release");
-      if (core_edges_since_release < 1000)
-        core_edges_since_release <= core_edges_since_release + 1;
-      if (det_valid && det_ready && det_stray > 0) begin
-        det_stray <= det_stray - 1;
-      end else if (det_valid && det_ready) begin
-        if (det_accepted + det_offset < DET_LINES) det_cycle[det_accepted + det_offset] <= core_cycle;
-        det_accepted <= det_accepted + 1;
-      end
-      if (pil_valid && pil_ready)
-        pil_accepted <= pil_accepted + 1;
+    logic ports_open;
+    int   index;
+    ports_open = core_sync[1] && core_sync[2];
+    core_sync <= {core_sync[1:0], rst_core_n};
+    if (core_sync_edges < 3) begin
+      core_sync_edges <= core_sync_edges + 1;
+    end else if (!ports_open) begin
+      if (det_ready !== 1'b0) error("reset pin: det_ready high at a clk_core edge with the second or third synchronizer stage low");
+      if (pil_ready !== 1'b0) error("reset pin: pil_ready high at a clk_core edge with the second or third synchronizer stage low");
+      if (llr_valid !== 1'b0) error("reset pin: llr_valid high at a clk_core edge with the second or third synchronizer stage low");
+      if (!core_sync[2]) core_logic_reset <= 1'b1;
+    end else if (core_logic_reset) begin
+      core_logic_reset <= 1'b0;
+      if (pil_ready !== 1'b1) error("reset pin: pil_ready low at the first clk_core edge after the logic left reset");
     end
+
+    // count what still moves after the pin fell
+    if (!rst_core_n) begin
+      if (det_valid && det_ready) reset_beats <= reset_beats + 1;
+      if (pil_valid && pil_ready) reset_pilots <= reset_pilots + 1;
+      if (llr_valid && llr_ready) reset_llr_beats <= reset_llr_beats + 1;
+    end
+
+    // follow the detector and pilot streams
+    if (det_valid && det_ready && det_stray > 0) begin
+      det_stray <= det_stray - 1;
+    end else if (det_valid && det_ready) begin
+      index = det_accepted + det_offset;
+      if (index < DET_LINES) det_cycle[index] <= core_cycle;
+      det_accepted <= det_accepted + 1;
+      if (index + 1 == det_cut_at) begin
+        det_offset <= det_offset + det_cut_to - det_cut_at;
+        det_cut_at <= -1;
+      end
+    end
+    if (pil_valid && pil_ready)
+      pil_accepted <= pil_accepted + 1;
   end
+
+  // Check that the handshake outputs move only at clk_core edges. det_ready
+  // also follows det_sop, which the bench moves CORE_SKEW after an edge. The
+  // reset pin never moves at either time.
+  function automatic void check_output_change(input string name, input bit follows_input);
+    realtime since;
+    if ($realtime == 0.0) return;
+    since = $realtime - core_edge_time;
+    if (since < 0.0005) return;
+    if (follows_input && since > CORE_SKEW - 0.0005 && since < CORE_SKEW + 0.0005) return;
+    error($sformatf("reset pin: %s changed %0.3f ns after a clk_core edge%s, but the handshake outputs change only at clk_core edges",
+                    name, since, $realtime == reset_pin_time ? ", as rst_core_n moved" : ""));
+  endfunction
+
+  always @(det_ready) check_output_change("det_ready", 1'b1);
+  always @(pil_ready) check_output_change("pil_ready", 1'b0);
+  always @(llr_valid) check_output_change("llr_valid", 1'b0);
 
   // LLR port
 
@@ -656,7 +721,8 @@ module dmap_tb;
     int           index;
     logic [167:0] expected;
     logic [143:0] data_mask;
-    if (!rst_core_n) begin
+    string        skipped;
+    if (!(core_sync[1] && core_sync[2])) begin
       llr_held <= 1'b0;
     end else begin
       // hold a stalled beat
@@ -686,12 +752,14 @@ module dmap_tb;
         end else begin
           expected = llr_mem[index];
           llr_cycle[index] <= core_cycle;
+          skipped = "";
+          if (expected[162]) skipped = " (data not compared)";
           if (llr_count != expected[148:144] || llr_ru != expected[152:149] ||
               llr_cw_end != expected[153] || llr_cw_pos != expected[158:154] ||
               llr_first != expected[159] || llr_ru_last != expected[160] ||
               llr_sym_last != expected[161] ||
               (!expected[162] && llr_data != expected[143:0]))
-            error({$sformatf("LLR beat %0d differs%s\n", index, expected[162] ? " (data not compared)" : ""),
+            error({$sformatf("LLR beat %0d differs%s%s\n", index, skipped, llr_note),
                    $sformatf("  got      count %0d ru %0d cw_end %0d cw_pos %0d first %0d ru_last %0d sym_last %0d data %036h\n",
                              llr_count, llr_ru, llr_cw_end, llr_cw_pos, llr_first, llr_ru_last, llr_sym_last,
                              llr_data),
@@ -930,6 +998,7 @@ module dmap_tb;
   endtask
 
   task automatic power_up();
+    logic [31:0] value;
     ready_mode = READY_HIGH;
     repeat (8) @(posedge clk_fab);
     #(FAB_SKEW);
@@ -938,30 +1007,49 @@ module dmap_tb;
     core_reset_release();
     core_wait(4);
     $display("resets released at %0t", $realtime);
+
+    // check that both resets together cleared the commit request
+    ahb_read(ADDRESS_STATUS, value);
+    if (value[COMMIT_PENDING] !== 1'b0)
+      error("power-up commit: STATUS.COMMIT_PENDING set after both resets, which must clear the commit request");
   endtask
 
-  // Assert rst_core_n between clock edges and check at once that the ready
-  // and valid outputs fell with it.
-  task automatic core_reset_assert();
-    @(posedge clk_core);
-    #(RESET_SKEW);
+  // Assert rst_core_n between clock edges, RESET_SKEW after one or
+  // RESET_LEAD before the next.
+  task automatic core_reset_assert(input bit before_edge = 1'b0);
+    if (before_edge) begin
+      // pick a cycle in which every port can move at the next edge
+      for (int cycle = 0; cycle < 100; cycle++) begin
+        @(negedge clk_core);
+        if (det_valid && det_ready && pil_ready && llr_valid && llr_ready) break;
+      end
+      #(period_ns - period_ns / 2.0 - RESET_LEAD);
+    end else begin
+      @(posedge clk_core);
+      #(RESET_SKEW);
+    end
     $display("core reset at %0t with det_valid %b det_ready %b pil_ready %b llr_valid %b",
              $realtime, det_valid, det_ready, pil_ready, llr_valid);
     outputs_at_reset = {det_valid && det_ready, pil_ready, llr_valid};
+    reset_beats = 0;
+    reset_pilots = 0;
+    reset_llr_beats = 0;
+    reset_pin_time = $realtime;
     rst_core_n = 1'b0;
-    #(0.01);
-    if (det_ready !== 1'b0) error("det_ready still high just after rst_core_n fell");
-    if (pil_ready !== 1'b0) error("pil_ready still high just after rst_core_n fell");
-    if (llr_valid !== 1'b0) error("llr_valid still high just after rst_core_n fell");
   endtask
 
+  // Beats and pilots taken after the pin fell are dropped with the rest in
+  // flight. LLR beats taken then were compared like any other.
   task automatic core_reset_release();
     @(posedge clk_core);
     #(RESET_SKEW);
     $display("core reset released at %0t with det_valid %b pil_valid %b llr_ready %b", $realtime, det_valid,
              pil_valid, llr_ready);
+    if (reset_pin_time > 0.0)
+      $display("after rst_core_n fell: %0d beats and %0d pilots taken and dropped, %0d LLR beats taken and compared",
+               reset_beats, reset_pilots, reset_llr_beats);
+    reset_pin_time = $realtime;
     rst_core_n = 1'b1;
-    #(0.01);
   endtask
 
   // Restart every stream at the start of a case after a core reset.
@@ -1152,6 +1240,40 @@ module dmap_tb;
     open_case(id);
     finish_case(id, 1'b1);
     check_status(id);
+  endtask
+
+  // Send only the first symbol of a case. The cases sent this way end their
+  // last codeword in the second symbol, so the packet stays open.
+  task automatic send_first_symbol(input int id);
+    find_symbols(id);
+    restart_streams(id, 1'b0);
+    det_limit = symbol_det_last[0] + 1;
+    pil_limit = case_pil_start[id] + 1;
+    wait_llr(symbol_llr_last[0] + 1, case_limit(id), {case_name[id], " first symbol"});
+    core_wait(64);
+    if (llr_accepted + llr_offset != symbol_llr_last[0] + 1)
+      error($sformatf("case %s: %0d LLR beats past its first symbol", case_name[id],
+                      llr_accepted + llr_offset - symbol_llr_last[0] - 1));
+    $display("case %s: first symbol sent, packet left open at %0t", case_name[id], $realtime);
+  endtask
+
+  // Wait for COMMIT_DONE with COMMIT_PENDING clear.
+  task automatic wait_commit_taken(input realtime start, input string what);
+    logic [31:0] value;
+    int          cycles;
+    do begin
+      ahb_read(ADDRESS_STATUS, value);
+      cycles = int'(($realtime - start) / 2.5);
+    end while (value[1:0] != 2'b10 && cycles <= COMMIT_FAB_CYCLES);
+    if (value[1:0] != 2'b10)
+      fatal($sformatf("%s: STATUS 0x%08h after %0d clk_fab cycles, but with no packet open the core must take the table at once",
+                      what, value, cycles));
+    $display("%s: commit taken within %0d clk_fab cycles", what, cycles);
+  endtask
+
+  task automatic idle_commit(input string what);
+    ahb_write(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY);
+    wait_commit_taken($realtime, what);
   endtask
 
   // Cases are loaded by one process, so that the loader is compiled once.
@@ -1365,6 +1487,8 @@ module dmap_tb;
   task automatic run_sequence();
     int id;
     int accepted;
+    int waited;
+    int gap;
     load("seq_tone", id);
     play_case(id);
     load("seq_stream", id);
@@ -1390,18 +1514,56 @@ module dmap_tb;
     configure(id);
     finish_case(id, 1'b1);
     check_status(id);
+
+    // Start a packet with the second full symbol of the workload, marked as a
+    // packet start, and cut it off after CUT_BEATS beats with the whole
+    // workload packet. Only the first pilot goes with the cut symbol, and it
+    // is sent again for the packet.
+    load("workload", id);
+    find_symbols(id);
+    if (symbol_det_last[1] - symbol_det_first[1] + 1 <= CUT_BEATS) fatal("workload symbol too short to cut");
+    configure(id);
+    restart_streams(id, 1'b0);
+    det_offset = symbol_det_first[1] - det_accepted;
+    det_sop_at = symbol_det_first[1];
+    det_cut_at = symbol_det_first[1] + CUT_BEATS;
+    det_cut_to = case_det_start[id];
+    det_limit = case_det_end[id];
+    pil_limit = case_pil_start[id] + 1;
+    wait_det(symbol_det_first[1] + 1, case_limit(id), "first beat of the symbol to cut");
+    pil_offset = case_pil_start[id] - pil_accepted;
+    pil_limit = case_pil_end[id];
+    waited = 0;
+    while (det_cut_at >= 0) begin
+      core_wait(1);
+      waited = waited + 1;
+      if (waited > case_limit(id)) fatal($sformatf("cut-off symbol: %0d beats never sent", CUT_BEATS));
+    end
+    llr_note = " after a packet start cut a symbol off";
+    wait_det(case_det_start[id] + 1, 10 * CUT_WAIT_CYCLES, "cut-off symbol: packet start after the cut");
+    det_sop_at = -1;
+    gap = det_cycle[case_det_start[id]] - det_cycle[symbol_det_first[1] + CUT_BEATS - 1] - 1;
+    $display("packet start taken %0d cycles after %0d beats of a symbol", gap, CUT_BEATS);
+    if (gap > CUT_WAIT_CYCLES)
+      error($sformatf("cut-off symbol: packet start waited %0d cycles after the cut, over %0d", gap, CUT_WAIT_CYCLES));
+    finish_case(id, 1'b1);
+    llr_note = "";
+    poll(ADDRESS_STATUS, sticky_bits(id) | 32'h0000_0400 | (1 << COMMIT_DONE) | (1 << TABLE_VALID), 32'h0000_0F0F,
+         "cut-off symbol: status with TONE_ERR");
   endtask
 
   // Core reset in mid-packet, and during a pending commit.
   task automatic run_core_reset();
     int id;
+    int next;
     int waited;
     int beats;
     load("mod_b6", id);
     configure(id);
 
-    // A long reset half way through the packet, a short one later on, and a
-    // short one with every buffer full behind a stalled output.
+    // A long reset half way through the packet, a short one later on with the
+    // pin falling just before an edge, and a short one with every buffer full
+    // behind a stalled output.
     for (int attempt = 0; attempt < 3; attempt++) begin
       open_case(id);
       beats = case_det_start[id] + (case_det_end[id] - case_det_start[id]) * (attempt + 2) / 4;
@@ -1419,7 +1581,7 @@ module dmap_tb;
       if (llr_accepted + llr_offset >= case_llr_end[id]) fatal("mod_b6 drained before the reset");
       $display("core reset after %0d beats and %0d LLR beats of mod_b6",
                det_accepted + det_offset - case_det_start[id], llr_accepted + llr_offset - case_llr_start[id]);
-      core_reset_assert();
+      core_reset_assert(attempt == 1);
       if (outputs_at_reset[0] != 1'b1 || attempt < 2 && outputs_at_reset != 3'b111)
         error("the core reset met no transfer, so it tests nothing");
       ready_mode = READY_HIGH;
@@ -1443,18 +1605,20 @@ module dmap_tb;
     finish_case(id, 1'b1);
     check_status(id);
 
-    load("mod_b2", id);
-    configure(id);
+    // raise a commit while the first symbol of mod_b6 holds its packet open
+    load("mod_b2", next);
+    send_first_symbol(id);
+    write_table(next);
+    commit();
     core_reset_assert();
     core_wait(10);
-    poll(ADDRESS_STATUS, 32'h1, 32'h0000_0003, "status with a commit pending in core reset");
-    restart_streams(id, 1'b0);
+    poll(ADDRESS_STATUS, 32'h1, 32'h0000_0007, "status with a commit pending in core reset");
+    restart_streams(next, 1'b0);
     core_reset_release();
     core_wait(4);
-    poll(ADDRESS_STATUS, 32'h1, 32'h0000_0007, "status with a commit pending after core reset");
-    open_case(id);
-    finish_case(id, 1'b1);
-    check_status(id);
+    open_case(next);
+    finish_case(next, 1'b1);
+    check_status(next);
   endtask
 
   // Assert rst_fab_n in the data phase of a read, so that the read is
@@ -1511,6 +1675,7 @@ module dmap_tb;
   // Fab reset in mid-traffic, and during a pending commit.
   task automatic run_fab_reset();
     int          id;
+    int          previous;
     int          other;
     int          waited;
     int          beats_before;
@@ -1533,12 +1698,18 @@ module dmap_tb;
     expected = sticky_bits(id) | (1 << TABLE_VALID);
     poll(ADDRESS_STATUS, expected, 32'h0000_0F0F, "status after mod_b8");
 
+    // Raise a commit while the first symbol of mod_b8 holds its packet open,
+    // so that the commit is still pending when the fab reset comes.
+    previous = id;
     load("mod_b1", id);
-    configure(id);
+    send_first_symbol(previous);
+    write_table(id);
+    commit();
     fab_reset_pulse(ADDRESS_NRU, case_nru(id) ^ 32'h3, RESPONSE_ERROR, case_nru(id));
+    ahb_write(ADDRESS_TABLE, ru_config(2, 1, 0, 0, 0, 1), RESPONSE_ERROR);
     poll(ADDRESS_STATUS, 32'h1, 32'h0000_0003, "status with a commit pending after the fab reset");
     check_table(id);
-    open_case(id);
+    restart_streams(id, 1'b1);
     finish_case(id, 1'b1);
     check_status(id);
     check_table(id);
@@ -1546,10 +1717,13 @@ module dmap_tb;
     // Hold a fab reset across the whole commit handshake. The core takes the
     // table while the reset is asserted, and COMMIT_DONE must survive the rest
     // of the reset.
+    previous = id;
     load("mod_b2", id);
-    configure(id);
+    send_first_symbol(previous);
+    write_table(id);
+    commit();
     fab_reset_hold();
-    open_case(id);
+    restart_streams(id, 1'b1);
     wait_det(case_det_start[id] + 1, case_limit(id), "packet start during the fab reset");
     fab_wait(40);
     op_clear();
@@ -1621,7 +1795,7 @@ module dmap_tb;
     core_reset_release();
     if (!(det_valid && pil_valid)) error("no beat and pilot offered across the core reset release");
     core_wait(4);
-    if (pil_accepted == 0) error("first pilot not accepted at the third edge after core reset release");
+    if (pil_accepted == 0) error("first pilot not accepted at the fourth edge after core reset release");
     finish_case(id, 1'b1);
     check_status(id);
 
@@ -1651,6 +1825,7 @@ module dmap_tb;
     int          first;
     int          second;
     int          id;
+    int          last;
     int          accepted;
     logic [31:0] value;
     load("mod_b10", first);
@@ -1661,6 +1836,7 @@ module dmap_tb;
     ready_mode = READY_LOW;
     core_wait(2);
     if (llr_accepted + llr_offset >= case_llr_end[first]) fatal("mod_b10 drained before the commit");
+    ahb_write(ADDRESS_TABLE + 12'h04C, 32'h0000_1357, RESPONSE_OKAY);
     write_table(second);
     commit();
     open_case(second);
@@ -1668,13 +1844,30 @@ module dmap_tb;
     if (llr_accepted + llr_offset >= case_llr_end[first]) fatal("mod_b10 drained with llr_ready low");
     if (det_accepted + det_offset != case_det_start[second]) error("packet start taken before the drain");
     poll(ADDRESS_STATUS, 32'h1, 32'h0000_0003, "status while the previous packet drains");
+
+    // write while the open packet holds the commit
+    op_clear();
+    op_push(write_word(ADDRESS_TABLE, 32'h0000_0002, RESPONSE_ERROR));
+    op_push(write_word(ADDRESS_NRU, 32'h0000_0010, RESPONSE_ERROR));
+    op_push(write_word(ADDRESS_TABLE + 12'h04C, 32'h0000_0002, RESPONSE_ERROR));
+    op_push(read_word(ADDRESS_TABLE + 12'h04C, 32'h0000_1357, 32'hFFFF_FFFF));
+    op_push(write_word(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY));
+    op_push(read_word(ADDRESS_CTRL, 32'h1, 32'hFFFF_FFFF));
+    op_push(make_transfer(2'b10, 0, 1'b1, ADDRESS_TABLE + 12'h0FC, 3'd1, 32'h0000_0002, RESPONSE_ERROR, '0, '0));
+    op_push(make_transfer(2'b10, 0, 1'b0, ADDRESS_ID, 3'd0, '0, RESPONSE_ERROR, '0, '0));
+    op_push(read_word(ADDRESS_STATUS, 32'h1, 32'h3));
+    ahb_execute();
+    check_table(second);
     $display("commit held for %0d LLR beats of mod_b10", case_llr_end[first] - llr_accepted - llr_offset);
+
     ready_mode = READY_HIGH;
     wait_llr(case_llr_end[first], case_limit(first), "mod_b10");
     finish_case(second, 1'b1);
     if (det_cycle[case_det_start[second]] <= llr_cycle[case_llr_end[first] - 1])
       error("packet start taken before the last LLR beat of the previous packet");
     check_status(second);
+    ahb_read(ADDRESS_CTRL, value);
+    if (value != 0) error("commit pending after one commit was taken");
 
     // invalid tables hold the packet start until a valid one is taken
     load("small", id);
@@ -1713,42 +1906,59 @@ module dmap_tb;
     check_status(id);
 
     // sixteen entries are a valid table, seen on one beat and dropped by a core reset
-    op_clear();
-    op_push(write_word(ADDRESS_NRU, 32'd16, RESPONSE_OKAY));
-    for (int entry = 0; entry < 16; entry++)
-      op_push(write_word(ADDRESS_TABLE + 12'(16 * entry), ru_config(2, 1, 0, 0, 0, 1), RESPONSE_OKAY));
-    ahb_execute();
+    write_sixteen_entries();
     commit();
     restart_streams(id, 1'b0);
     det_limit = case_det_start[id] + 1;
     pil_limit = case_pil_start[id] + 1;
     wait_det(case_det_start[id] + 1, 1000, "packet start with sixteen entries");
     poll(ADDRESS_STATUS, 32'h6, 32'h0000_000F, "status with sixteen entries");
-    load("mod_b12", id);
+    load("mod_b12", last);
     core_reset_assert();
     core_wait(10);
-    restart_streams(id, 1'b0);
+    restart_streams(last, 1'b0);
     core_reset_release();
     core_wait(4);
+    play_case(last);
 
-    // writes while a commit is pending
-    configure(id);
-    op_clear();
-    op_push(write_word(ADDRESS_TABLE, 32'h0000_0002, RESPONSE_ERROR));
-    op_push(write_word(ADDRESS_NRU, 32'h0000_0010, RESPONSE_ERROR));
-    op_push(write_word(ADDRESS_TABLE + 12'h04C, 32'h0000_0002, RESPONSE_ERROR));
-    op_push(write_word(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY));
-    op_push(read_word(ADDRESS_CTRL, 32'h1, 32'hFFFF_FFFF));
-    op_push(make_transfer(2'b10, 0, 1'b1, ADDRESS_TABLE + 12'h0FC, 3'd1, 32'h0000_0002, RESPONSE_ERROR, '0, '0));
-    op_push(make_transfer(2'b10, 0, 1'b0, ADDRESS_ID, 3'd0, '0, RESPONSE_ERROR, '0, '0));
-    op_push(read_word(ADDRESS_STATUS, 32'h1, 32'h3));
-    ahb_execute();
-    check_table(id);
-    open_case(id);
+    // After a packet whose codewords have all ended, a commit is taken with no
+    // packet following, and so is the next one after that take.
+    write_sixteen_entries();
+    idle_commit("idle commit: sixteen entries after mod_b12");
+    write_table(id);
+    idle_commit("idle commit: small after a take");
+    restart_streams(id, 1'b1);
     finish_case(id, 1'b1);
     check_status(id);
-    ahb_read(ADDRESS_CTRL, value);
-    if (value != 0) error("commit pending after one commit was taken");
+
+    // A commit raised while a packet is open waits for its last codeword, even
+    // with the block empty.
+    send_first_symbol(id);
+    write_table(last);
+    ahb_write(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY);
+    for (int check = 0; check < 10; check++) begin
+      fab_wait(10);
+      ahb_read(ADDRESS_STATUS, value);
+      if (value[1:0] != 2'b01)
+        error($sformatf("open packet: STATUS 0x%08h with the first symbol of small out, but the commit must wait for its last codeword",
+                        value));
+    end
+    det_limit = case_det_end[id];
+    pil_limit = case_pil_end[id];
+    wait_llr(case_llr_end[id], case_limit(id), "small after its commit waited");
+    wait_commit_taken($realtime, "open packet: mod_b12 after the last codeword of small");
+    finish_case(id, 1'b1);
+    restart_streams(last, 1'b1);
+    finish_case(last, 1'b1);
+    check_status(last);
+  endtask
+
+  task automatic write_sixteen_entries();
+    op_clear();
+    op_push(write_word(ADDRESS_NRU, 32'd16, RESPONSE_OKAY));
+    for (int entry = 0; entry < 16; entry++)
+      op_push(write_word(ADDRESS_TABLE + 12'(16 * entry), ru_config(2, 1, 0, 0, 0, 1), RESPONSE_OKAY));
+    ahb_execute();
   endtask
 
   // Register map and bus protocol.

@@ -133,6 +133,11 @@ module dmap_xcheck_tb;
   integer      unknown_control;
   integer      unknown_data;
   integer      checked_edges;
+  integer      bad_responses;
+  reg          commit_fail;
+  reg  [31:0]  status;
+  reg  [31:0]  discard;
+  reg          response;
   reg          checking;
   reg          undriven_reset;
   reg          det_enable;
@@ -261,16 +266,21 @@ module dmap_xcheck_tb;
     end
   end
 
-  // one AHB-Lite write, zero wait
-  task ahb_write;
-    input [11:0] address;
-    input [31:0] data;
+  // One AHB-Lite transfer. The response is that of the last data-phase
+  // cycle, and a data phase that never ends gives up after 20 cycles.
+  task ahb_transfer;
+    input         write;
+    input  [11:0] address;
+    input  [31:0] wdata;
+    output [31:0] rdata;
+    output        response;
+    integer       waited;
     begin
       @(posedge clk_fab);
       #0.2;
       ahb_hsel = 1'b1;
       ahb_htrans = 2'b10;
-      ahb_hwrite = 1'b1;
+      ahb_hwrite = write;
       ahb_haddr = address;
       ahb_hsize = 3'd2;
       @(posedge clk_fab);
@@ -278,10 +288,28 @@ module dmap_xcheck_tb;
       ahb_hsel = 1'b0;
       ahb_htrans = 2'b00;
       ahb_hwrite = 1'b0;
-      ahb_hwdata = data;
-      while (ahb_hreadyout !== 1'b1) begin
+      ahb_hwdata = wdata;
+      waited = 0;
+      while (ahb_hreadyout !== 1'b1 && waited < 20) begin
         @(posedge clk_fab);
         #0.2;
+        waited = waited + 1;
+      end
+      rdata = ahb_hrdata;
+      response = ahb_hreadyout === 1'b1 ? ahb_hresp : 1'bx;
+    end
+  endtask
+
+  task ahb_write;
+    input [11:0] address;
+    input [31:0] data;
+    reg   [31:0] rdata;
+    reg          response;
+    begin
+      ahb_transfer(1'b1, address, data, rdata, response);
+      if (response !== 1'b0) begin
+        $display("write of 0x%03h got response %b, expected OKAY", address, response);
+        bad_responses = bad_responses + 1;
       end
     end
   endtask
@@ -301,6 +329,8 @@ module dmap_xcheck_tb;
     unknown_control = 0;
     unknown_data = 0;
     checked_edges = 0;
+    bad_responses = 0;
+    commit_fail = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = 8'h00;
@@ -352,6 +382,20 @@ module dmap_xcheck_tb;
     #0.3;
     if (!undriven_reset) rst_core_n = 1'b1;
 
+    // check that both resets together left no commit pending
+    ahb_transfer(1'b0, 12'h00C, 32'h0, status, response);
+    $display("STATUS after both resets: %b", status);
+    if (status[0] !== 1'b0) begin
+      $display("power-up commit: STATUS.COMMIT_PENDING reads %b after both resets, which must clear the commit request",
+               status[0]);
+      commit_fail = 1'b1;
+    end
+    ahb_transfer(1'b1, 12'h1FC, 32'h0, discard, response);
+    if (response !== 1'b0) begin
+      $display("power-up commit: a table write after both resets got response %b, expected OKAY", response);
+      commit_fail = 1'b1;
+    end
+
     // idle with traffic off
     repeat (IDLE_CYCLES) @(posedge clk_core);
     $display("%0d edges idle, %0d with an unknown output", checked_edges, unknown_control);
@@ -371,7 +415,7 @@ module dmap_xcheck_tb;
     $display("%0d edges checked, %0d with an unknown control output, %0d LLR beats with unknown data",
              checked_edges, unknown_control, unknown_data);
     if (unknown_seen != 0) $display("outputs found unknown:%0s", output_names(unknown_seen));
-    if (unknown_control != 0 || llr_accepted != meta[3]) begin
+    if (unknown_control != 0 || llr_accepted != meta[3] || commit_fail || bad_responses != 0) begin
       $display("XCHECK FAIL");
     end else begin
       $display("XCHECK PASS");
