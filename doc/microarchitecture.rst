@@ -83,6 +83,9 @@ Status between units
    readout_idle        dmap_readout     No tone, word, read or beat of any symbol is
                                         left, the write FIFO and gathers are empty
    symbol_done         dmap_readout     Pulse: the last beat of a symbol left
+   codewords_ended     dmap_readout     Every entry below ``nru`` has sent its last
+                                        codeword since the packet's first beat or the
+                                        last take (see below)
    pair_split          dmap_readout     Pulse: a read pair was split by a bank conflict
    error_*             dmap_input       Pulses: PILOT_MISSING, PILOT_EXTRA, TONE_ERR,
                                         STREAM_ERR
@@ -101,11 +104,14 @@ Read side
 ---------
 
 The sequencer walks the entries of the active table for the buffer being drained, and
-for each entry its groups in codeword order. It issues at most two tone reads a cycle,
-each a word address and a place in the word, with a tag that the deparser needs: entry,
-frame place, frame size, last tone of the entry in the symbol, first symbol of packet.
-It issues only while the deparser's elastic buffer has room for everything in flight.
-When the last read of a buffer is issued, the buffer is free for writing.
+for each entry its groups in codeword order. It reads the table row of the entry that
+comes next a cycle before it derives that entry's tone map steps, by an index that runs
+one entry ahead, so the read and the arithmetic fall in separate cycles and no cycle is
+lost between entries. It issues at most two tone reads a cycle, each a word address and
+a place in the word, with a tag that the deparser needs: entry, frame place, frame size,
+last tone of the entry in the symbol, first symbol of packet. It issues only while the
+deparser's elastic buffer has room for everything in flight. When the last read of a
+buffer is issued, the buffer is free for writing.
 
 The read pipeline after the macros never stalls. The word select takes the tone (or the
 two tones) of the word next to the macro in the slot, and a lane select brings each
@@ -116,9 +122,47 @@ advances the whole pipeline; it is kept in several copies, one for each LLR unit
 register group, to hold its fanout down. Frames (a group of two, four or eight tones, or
 a look-ahead window of four single-tone groups) are collected in a double buffer and sent
 out as four PAM dimensions a cycle, in codeword order, through a 16-to-1 crossbar of
-19-bit samples (the value clamped to the 11-bit LLR grid, and the weight). Four ``dmap_llr`` units turn each dimension into ``s`` LLRs.
-The packer appends the ``4s`` LLRs of each cycle to a 24-LLR beat, closes a beat when it
-is full or at the entry's last LLR in the symbol, and sets the codeword flags from a
-per-entry codeword state (index and LLRs left) that is saved between symbols. The
-output FIFO takes a beat every cycle and drives the ports; its free space, registered,
-gives the enable.
+19-bit samples (the value clamped to the 11-bit LLR grid, and the weight). Four
+``dmap_llr`` units turn each dimension into ``s`` LLRs. Each unit registers its sample
+as it arrives and clamps it in its second stage, so the crossbar has the cycle in front
+of the unit to itself. The packer appends the ``4s`` LLRs of each cycle to a 24-LLR
+beat, closes a beat when it is full or at the entry's last LLR in the symbol, and sets
+the codeword flags from a per-entry codeword state (index and LLRs left) that is saved
+between symbols. The output FIFO takes a beat every cycle and drives the ports from its
+port register.
+
+The enable for the next cycle is computed from the FIFO's occupancy in this cycle,
+counting the beat that the packer may add but not the beat that the port may send, so
+``llr_ready`` reaches only the FIFO's pointers, count and port register. The FIFO
+holds three beats behind the port register, one more than an exact count would need.
+The bound therefore never stops the pipeline where an exact count would let a two-beat
+FIFO run, and with ``llr_ready`` held high the pipeline never stops.
+
+Codewords ended
+---------------
+
+``codewords_ended`` tells another unit that a packet has delivered all of its
+codewords. It comes from a register in the deparser. The deparser keeps a flag for each
+entry, which is set when the port sends the beat in which the entry's last codeword
+(index ``NCW-1``) ends. An entry with ``NCW`` = 0, and an entry at or above ``nru``,
+counts as ended.
+
+The deparser learns of a packet start from the read tags. Their ``packet_first`` bit
+marks every read of a packet's first symbol and travels with the tones to the packer,
+which then sets ``llr_first`` on each entry's first beat and restarts the entry's
+codeword state from the table. The flags are cleared when the port sends the packet's
+first beat (``llr_first`` with ``llr_ru`` = 0), so every beat of the previous packet
+has been counted by then. The deparser is not told of a take as such. A take clears
+``table_valid`` until the new table has been checked, and the flags are held clear
+while it is low.
+
+.. table::
+
+   ================================================================  ==========================
+   Event in cycle *t*                                                ``codewords_ended``
+   ================================================================  ==========================
+   Core reset, or ``table_valid`` low                                Low from *t* + 1
+   Port sends the packet's first beat                                Low from *t* + 2
+   Port sends the beat that completes the last entry still open      High from *t* + 2
+   ``table_valid`` rises and every entry has ``NCW`` = 0             High from *t* + 1
+   ================================================================  ==========================

@@ -5,12 +5,14 @@ module dmap_deparser
 #(
   parameter int READ_LATENCY = 4,
   parameter int ELASTIC_DEPTH = 10,
-  parameter int OUTPUT_DEPTH = 2
+  parameter int OUTPUT_DEPTH = 3
 ) (
   input  logic                     clk,
   input  logic                     reset,
   input  logic                     scan_en,
   input  ru_active_t [ENTRIES-1:0] ru_table,
+  input  logic [4:0]               nru,
+  input  logic                     table_valid,
 
   // tag of each read, in the cycle it is issued
   input  logic [1:0]               tag_valid,
@@ -42,6 +44,7 @@ module dmap_deparser
   output logic                     llr_sym_last,
 
   output logic                     symbol_done,
+  output logic                     codewords_ended,
   output logic                     idle
 );
 
@@ -93,6 +96,7 @@ module dmap_deparser
     logic         first;
     logic         ru_last;
     logic         sym_last;
+    logic         last_codeword;
   } beat_t;
 
   // Build adders as Kogge-Stone trees, because synthesis otherwise maps a
@@ -513,7 +517,6 @@ module dmap_deparser
   logic                        flush;
   logic [3:0]                  flush_entry;
   logic                        flush_symbol_last;
-  logic                        flush_packet_first;
   logic                        entry_first;
   logic [2*BEAT_LLRS-1:0][5:0] combined;
   logic [5:0]                  total;
@@ -552,16 +555,19 @@ module dmap_deparser
   logic [3:0]      pack_entry;
   logic            pack_ru_last;
   logic            pack_symbol_last;
-  logic            pack_packet_first;
+  logic [4:0]      chunk_count;
+
+  // count of a beat that the chunk closes
+  assign chunk_count = (chunk_valid && unit_entry_end[LLR_STAGES-1] && (total <= 6'(BEAT_LLRS))) ? 5'(total)
+                                                                                               : 5'(BEAT_LLRS);
 
   always_comb begin
     pack_beat = 1'b0;
     pack_data = combined[BEAT_LLRS-1:0];
-    pack_count = 5'(BEAT_LLRS);
+    pack_count = chunk_count;
     pack_entry = unit_entry[LLR_STAGES-1];
     pack_ru_last = 1'b0;
     pack_symbol_last = unit_symbol_last[LLR_STAGES-1];
-    pack_packet_first = unit_packet_first[LLR_STAGES-1];
     if (flush) begin
       pack_beat = 1'b1;
       pack_data = open_beat;
@@ -569,14 +575,10 @@ module dmap_deparser
       pack_entry = flush_entry;
       pack_ru_last = 1'b1;
       pack_symbol_last = flush_symbol_last;
-      pack_packet_first = flush_packet_first;
     end else if (chunk_valid) begin
       if (unit_entry_end[LLR_STAGES-1]) begin
         pack_beat = 1'b1;
-        if (total <= 6'(BEAT_LLRS)) begin
-          pack_count = 5'(total);
-          pack_ru_last = 1'b1;
-        end
+        pack_ru_last = total <= 6'(BEAT_LLRS);
       end else begin
         pack_beat = total >= 6'(BEAT_LLRS);
       end
@@ -633,7 +635,6 @@ module dmap_deparser
     if (run_pack && !flush && chunk_valid) begin
       flush_entry <= unit_entry[LLR_STAGES-1];
       flush_symbol_last <= unit_symbol_last[LLR_STAGES-1];
-      flush_packet_first <= unit_packet_first[LLR_STAGES-1];
       flush_cwlen <= chunk_cwlen;
     end
   end
@@ -695,12 +696,14 @@ module dmap_deparser
   logic                  preload_boundary;
 
   // A flush beat always follows a beat of its own entry and takes the held
-  // state, so the preload is read for the chunk's entry alone.
+  // state, so the preload and its boundary are found for the chunk alone,
+  // which keeps flush out of both. A flush beat never starts an entry
+  // either, because entry_first is low while flush is high.
   // The saved state of an entry is written back from the held state a cycle
   // late, so the held state also bypasses the saved state here.
   assign stored_state = (held_valid && (held_entry == unit_entry[LLR_STAGES-1])) ? held_state
                                                                                 : saved_state[unit_entry[LLR_STAGES-1]];
-  assign pack_init = pack_packet_first && entry_first;
+  assign pack_init = unit_packet_first[LLR_STAGES-1] && entry_first;
   assign pack_preload = pack_init ? chunk_initial : stored_state;
   assign pack_use_held = !pack_init && (beat_valid ? (beat_entry == pack_entry)
                                                    : (held_valid && (held_entry == pack_entry)));
@@ -739,7 +742,7 @@ module dmap_deparser
   always_ff @(posedge clk) begin
     if (run_beat) begin
       preload_boundary <= (pack_preload.codewords != 16'd0) && (pack_preload.left[12:5] == 8'd0)
-                       && (pack_preload.left[4:0] <= pack_count);
+                       && (pack_preload.left[4:0] <= chunk_count);
     end
   end
 
@@ -820,6 +823,7 @@ module dmap_deparser
   assign finished.first = beat_first;
   assign finished.ru_last = beat_ru_last;
   assign finished.sym_last = beat_symbol_last;
+  assign finished.last_codeword = boundary && (state.codewords == 16'd1);
 
   // output FIFO behind the port register
   beat_t                  output_entry [OUTPUT_DEPTH];
@@ -832,27 +836,50 @@ module dmap_deparser
   logic                   output_pop;
   logic                   output_push;
   logic                   port_sent;
-  logic [OUTPUT_BITS+1:0] occupancy_next;
+  (* keep *)
+  logic                   port_refill;
+  (* keep *)
+  logic                   port_load;
+  (* keep *)
+  beat_t                  port_next;
+  logic [OUTPUT_BITS+1:0] occupancy_bound;
 
   assign port_sent = port_valid && llr_ready;
   assign port_take = !port_valid || llr_ready;
   assign output_pop = port_take && (output_count != '0);
   assign output_push = write_beat && !(port_take && (output_count == '0));
-  // The pipeline after the elastic buffer moves only while the FIFO can take
-  // one more beat after the cycle in flight.
-  assign run_next = occupancy_next <= (OUTPUT_BITS+2)'(OUTPUT_DEPTH);
-  assign occupancy_next = {1'b0, output_count} + {{(OUTPUT_BITS+1){1'b0}}, port_valid}
-                        + {{(OUTPUT_BITS+1){1'b0}}, write_beat} - {{(OUTPUT_BITS+1){1'b0}}, port_sent};
 
+  // Choose the port's next beat without llr_ready, which then only enables
+  // the load. These nets are kept, so that synthesis leaves llr_ready a gate
+  // ahead of the enable tree of the port register.
+  assign port_next = (output_count != '0) ? output_entry[output_read_pointer] : finished;
+  assign port_refill = (output_count != '0) || write_beat;
+  assign port_load = port_refill && (llr_ready || !port_valid);
+
+  // The pipeline after the elastic buffer moves only while the FIFO can take
+  // one more beat after the cycle in flight. The bound leaves out the beat
+  // that the port may send in this cycle, to keep llr_ready off the enable
+  // copies, and the FIFO has one entry more than the exact count would need
+  // to make up for it.
+  assign occupancy_bound = {1'b0, output_count} + {{(OUTPUT_BITS+1){1'b0}}, port_valid}
+                         + {{(OUTPUT_BITS+1){1'b0}}, write_beat};
+  assign run_next = occupancy_bound <= (OUTPUT_BITS+2)'(OUTPUT_DEPTH);
+
+  // Write every beat at the write pointer, pushed or not, so that llr_ready
+  // stays off the entry enables. That entry is free whenever a beat arrives.
   always_ff @(posedge clk) begin
-    if (output_push) begin
+    if (write_beat) begin
       output_entry[output_write_pointer] <= finished;
     end
   end
 
   // Load the port only with a beat and clear its flags in reset, so that no
-  // control output is unknown before the first beat.
+  // control output is unknown before the first beat. The data bits may load
+  // in reset too, which keeps the reset off their enable.
   always_ff @(posedge clk) begin
+    if (port_load) begin
+      port <= port_next;
+    end
     if (reset) begin
       port.count <= '0;
       port.ru <= '0;
@@ -861,10 +888,7 @@ module dmap_deparser
       port.first <= 1'b0;
       port.ru_last <= 1'b0;
       port.sym_last <= 1'b0;
-    end else if (port_take && (output_count != '0)) begin
-      port <= output_entry[output_read_pointer];
-    end else if (port_take && write_beat) begin
-      port <= finished;
+      port.last_codeword <= 1'b0;
     end
   end
 
@@ -888,6 +912,43 @@ module dmap_deparser
         port_valid <= (output_count != '0) || write_beat;
       end
       symbol_done <= port_sent && port.sym_last;
+    end
+  end
+
+  // codewords sent since the packet start or the last take
+  // The packet's first beat (llr_first of entry 0) clears every entry, and
+  // the port then marks an entry when it sends the beat that ends the
+  // entry's last codeword. A take clears table_valid, which holds every
+  // entry clear until the new table is checked.
+  logic [ENTRIES-1:0] entry_ended;
+  logic [ENTRIES-1:0] entry_counted;
+  logic               packet_begins;
+
+  assign packet_begins = port_sent && port.first && (port.ru == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset || !table_valid) begin
+      entry_ended <= '0;
+    end else begin
+      if (packet_begins) begin
+        entry_ended <= '0;
+      end
+      if (port_sent && port.last_codeword) begin
+        entry_ended[port.ru] <= 1'b1;
+      end
+    end
+  end
+
+  // count entries without codewords and those past nru as ended
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_ended
+    assign entry_counted[e] = entry_ended[e] || (ru_table[e].cfg.ncw == 16'd0) || (5'(e) >= nru);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      codewords_ended <= 1'b0;
+    end else begin
+      codewords_ended <= table_valid && (entry_counted == '1);
     end
   end
 

@@ -82,20 +82,8 @@ module dmap_llr (
     .gated_clk   (gated_clk)
   );
 
-  // stage 1: clamp the sample to the grid
-  // The grid spans -1024 to 1023, and the datapath below works at twice that scale.
-  logic [10:0] grid_sample;
-  logic [5:0]  shape;
-
-  always_comb begin
-    if (sample[11] == sample[10]) begin
-      grid_sample = sample[10:0];
-    end else if (sample[11]) begin
-      grid_sample = 11'h400;
-    end else begin
-      grid_sample = 11'h3FF;
-    end
-  end
+  // stage 1: register the sample as it comes
+  logic [5:0] shape;
 
   // decode the bits per dimension once
   always_comb begin
@@ -107,17 +95,35 @@ module dmap_llr (
     end
   end
 
-  logic [11:0] offset_1;
+  logic [11:0] sample_1;
   logic [7:0]  weight_1;
   logic [5:0]  shape_1;
 
   always_ff @(posedge gated_clk) begin
-    offset_1 <= {~grid_sample[10], grid_sample[9:0], 1'b0};
+    sample_1 <= sample;
     weight_1 <= weight;
     shape_1 <= shape;
   end
 
-  // stage 2: level, distance to the nearest level of the opposite bit, square term
+  // stage 2: clamp, level, distance to the nearest level of the opposite bit, square term
+
+  // Clamp after sample_1 rather than ahead of it, because the deparser's
+  // crossbar fills the cycle ahead of sample_1. The grid spans -1024 to
+  // 1023, and the datapath below works at twice that scale.
+  logic [10:0] grid_sample;
+  logic [11:0] grid_offset;
+
+  always_comb begin
+    if (sample_1[11] == sample_1[10]) begin
+      grid_sample = sample_1[10:0];
+    end else if (sample_1[11]) begin
+      grid_sample = 11'h400;
+    end else begin
+      grid_sample = 11'h3FF;
+    end
+  end
+
+  assign grid_offset = {~grid_sample[10], grid_sample[9:0], 1'b0};
 
   // The metric is |D| * (d*(|D| +/- 1) -/+ r), where |D| is the level
   // distance to the nearest level of the opposite bit and r the offset of
@@ -130,8 +136,8 @@ module dmap_llr (
     remainder = '0;
     for (int s = 1; s <= 6; s++) begin
       if (shape_1[s-1]) begin
-        level = level | 7'(offset_1 >> (12 - s));
-        remainder = remainder | 11'(offset_1 & ((12'd1 << (12 - s)) - 12'd1));
+        level = level | 7'(grid_offset >> (12 - s));
+        remainder = remainder | 11'(grid_offset & ((12'd1 << (12 - s)) - 12'd1));
       end
     end
   end

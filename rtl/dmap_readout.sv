@@ -19,6 +19,7 @@ module dmap_readout
   output logic                  wr_credit,
   output logic                  readout_idle,
   output logic                  symbol_done,
+  output logic                  codewords_ended,
   output logic                  pair_split,
   output logic                  llr_valid,
   input  logic                  llr_ready,
@@ -125,6 +126,8 @@ module dmap_readout
     .reset            (reset),
     .scan_en          (scan_en),
     .ru_table         (ru_table),
+    .nru              (nru),
+    .table_valid      (table_valid),
     .tag_valid        (read_valid),
     .tag_position     (read_position),
     .tag_frame_last   (read_frame_last),
@@ -148,6 +151,7 @@ module dmap_readout
     .llr_ru_last      (llr_ru_last),
     .llr_sym_last     (llr_sym_last),
     .symbol_done      (symbol_done),
+    .codewords_ended  (codewords_ended),
     .idle             (deparser_idle)
   );
 

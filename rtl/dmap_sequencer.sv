@@ -164,15 +164,19 @@ module dmap_sequencer
 
   // configuration of the next entry, prepared a cycle ahead
   logic [3:0]    next_index;
+  logic [3:0]    following_index;
   logic          next_ready;
+  logic          just_loaded;
+  logic          was_active;
   entry_config_t next_config;
   entry_config_t prepared;
+  ru_active_t    ahead_entry;
+  ru_active_t    held_entry;
   ru_active_t    next_entry;
   logic [11:0]   nsub;
   logic [13:0]   dtm;
   logic [13:0]   wide_nsub;
 
-  assign next_entry = ru_table[next_index];
   assign nsub = next_entry.cfg.nsd >> next_entry.cfg.nseg;
   assign dtm = {9'd0, next_entry.cfg.dtm};
   assign wide_nsub = {2'd0, nsub};
@@ -345,11 +349,16 @@ module dmap_sequencer
       active <= 1'b0;
       loaded <= 1'b0;
       next_index <= '0;
+      following_index <= '0;
       next_ready <= 1'b0;
+      just_loaded <= 1'b0;
+      was_active <= 1'b0;
       symbol_buffer <= 1'b1;
       symbol_packet <= 1'b0;
     end else begin
       next_ready <= !load;
+      just_loaded <= load;
+      was_active <= active;
       if (start_symbol) begin
         active <= 1'b1;
         symbol_buffer <= !symbol_buffer;
@@ -359,16 +368,42 @@ module dmap_sequencer
       end
       if (load) begin
         loaded <= 1'b1;
-        if ({1'b0, next_index} + 5'd1 >= nru) begin
-          next_index <= '0;
-        end else begin
-          next_index <= next_index + 4'd1;
-        end
       end else if (entry_done) begin
         loaded <= 1'b0;
       end
+
+      // step both indices, wrapping at nru
+      if (load) begin
+        next_index <= following_index;
+        if ({1'b0, following_index} + 5'd1 >= nru) begin
+          following_index <= '0;
+        end else begin
+          following_index <= following_index + 4'd1;
+        end
+      end else if (!active) begin
+        following_index <= (nru > 5'd1) ? 4'd1 : 4'd0;
+      end
     end
   end
+
+  // Read the table by following_index, which runs one entry ahead of
+  // next_index, so that the read and the configuration arithmetic fall in
+  // separate cycles. In the cycle after a load, ahead_entry is the new next
+  // entry, and it is held from then on. While no symbol is active,
+  // next_index is 0 and entry 0 is copied from the table in every cycle, so
+  // that a new table is seen. The copy starts a cycle after a symbol ends,
+  // so that a delayed copy of active drives the wide select and active
+  // keeps its small load on the load path.
+  always_ff @(posedge clk) begin
+    ahead_entry <= ru_table[following_index];
+    if (active || was_active) begin
+      held_entry <= next_entry;
+    end else begin
+      held_entry <= ru_table[0];
+    end
+  end
+
+  assign next_entry = just_loaded ? ahead_entry : held_entry;
 
   always_ff @(posedge clk) begin
     if (load) begin
