@@ -18,7 +18,7 @@ covers it. Bench runs are named by their plusargs (``+test=NAME``).
      - The only asynchronous-reset flop of the kit has no scan version, and a synchronous reset 0.3 ns before an edge still lets ``det_ready`` hand over a tone that is then lost
      - high
      - Only the reset synchronizers are asynchronous and off the chains. Every other flop is a scan flop with a synchronous reset. ``rst_core_n`` is synchronized on assertion as well as release, and the second synchronizer stage closes ``det_ready``, ``pil_ready`` and ``llr_valid`` one clk_core edge before the logic enters reset. The fix first gated the three outputs with the pin itself. That was dropped because the pin is asynchronous, so the outputs could fall inside a neighbour's setup and hold window.
-     - Bench ``core_reset``: the ports close at the second clk_core edge after the pin falls and no transfer is taken after it. Flow: the placement check counts every flop but the synchronizers as a scan flop. Chain flush simulation: later, with the stitched chains.
+     - Bench ``core_reset``: the ports close at the second clk_core edge after the pin falls and no transfer is taken after it. Flow: the placement check counts every flop but the synchronizers as a scan flop. Scan shift simulation through all eight chains (``tests/scan/run_scan_shift.sh``) on the stitched netlist.
    * - R2
      - ``rst_fab_n`` through a synchronizer loses a write in the first cycle after release, which HREADYOUT completes with OKAY
      - high
@@ -79,3 +79,44 @@ The reviewers also worked through the buffer capacity (980 of 1,024 words for a 
 symbol), the two-stream read pairs, the buffer swap, the macro read stage, the port
 budgets, the pin counts, the outline and the slot shift of a stack of three, and found
 them sound.
+
+Second review
+-------------
+
+A second reading of the plan and the requirements found five more cases. Each has a
+directed test, which was run on the design as it stood before any change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Outcome
+     - Fix
+     - Test or run
+   * - S1
+     - A commit that no packet follows cannot be replaced, because table writes get ERROR while it is pending, and the next packet then takes the stale table
+     - held; fixed
+     - The core takes a pending table at once when no packet is open and the block is empty, so a commit made between packets completes and can be replaced.
+     - Bench ``commit``: two commits with no packet, each done within 40 clk_fab cycles, then a packet compared with the second table; a commit during an open packet stays pending until it ends.
+   * - S2
+     - Control fields that cross with the commit are not held while it is pending, so a fab reset or a late write changes what the core takes
+     - did not hold
+     - None needed. The RU table and ``NRU`` are the whole configuration, CTRL holds only COMMIT, writes to both get ERROR while a commit is pending (the COMMIT write's own data phase included) and neither has a reset.
+     - Bench ``commit`` and ``fab_reset``: ERROR on ``NRU`` and table writes while pending, read back unchanged; a fab reset during a pending commit, then the packet compared.
+   * - S3
+     - The asynchronous reset pin gates ``det_ready``, ``pil_ready`` and ``llr_valid`` directly, so they can fall inside a neighbour's setup and hold window
+     - held; fixed
+     - See R1. Assertion is synchronized too, and the ports close one clk_core edge before the logic enters reset.
+     - Bench, every run: the three outputs change only at clk_core edges. ``core_reset`` drops the pin 5 ps before an edge.
+   * - S4
+     - A packet cut off in mid-symbol leaves an incomplete symbol that never drains. The plan blocks the next packet start on it, and the design before the fix took the new packet's beats into the cut symbol instead
+     - held; fixed
+     - A packet start during a partly received symbol is held until the earlier symbols have left. The partial symbol is then dropped, TONE_ERR is set and the beat starts the new packet.
+     - Bench ``sequence``: a symbol cut after 2,000 of 7,840 tones, then a whole packet compared with the model.
+   * - S5
+     - No reset clears the commit request at power-up, so a random 1 looks like a pending commit
+     - did not hold
+     - None needed. Both resets together clear the request, its acknowledge and COMMIT_DONE through the core reset synchronized to clk_fab.
+     - Four-state check: STATUS reads 0 after both resets and a table write gets OKAY; it fails with the clear removed.
+

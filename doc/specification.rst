@@ -361,7 +361,9 @@ A commit that you make while the block is idle between packets therefore complet
 once, and you can then write and commit another table. With the block idle,
 ``COMMIT_PENDING`` is clear and ``COMMIT_DONE`` set at most nine clk_fab cycles after the
 data phase of the COMMIT write. A commit made while a packet is open stays pending until
-the packet has ended and the block is empty, or until the next beat with ``det_sop``. If
+the packet has ended and the block is empty, or until the next beat with ``det_sop``.
+When it waited for the packet's end, it completes at most nine clk_fab cycles after the
+packet's last LLR beat leaves the port. If
 no commit is pending, a packet uses the active table.
 
 A take ends the packet, so symbols without ``det_sop`` that arrive after it are dropped
@@ -401,7 +403,7 @@ Each clock domain has its own active-low reset. A reset of one domain alone does
 ``rst_core_n`` is synchronized to clk_core on assertion as well as on release. The pin
 drives only the first stage of a two-stage synchronizer, which a third stage follows,
 and the fab side's own view of it (below). The second stage closes ``det_ready``,
-``pil_ready`` and ``llr_valid`` through a gate fed only from flops, so these change only
+``pil_ready`` and ``llr_valid`` through a gate fed only from flops, so in mode func these change only
 at clk_core edges. The logic is in reset while the second and third stages are both low.
 Counting clk_core edges from the first one after the pin changes:
 

@@ -72,10 +72,13 @@ Checks
                         for that slot.
    Bus reset            While ``rst_fab_n_k`` is low, slot ``k`` has ready high, OKAY and
                         read data 0, judged from the second clk_fab edge of the reset.
-   Core reset           While ``rst_core_n_k`` is low, ``det_ready_k``, ``pil_ready_k`` and
-                        ``llr_valid_k`` are low at every clk_core edge. ``det_ready_k``
-                        and ``pil_ready_k`` stay low at the first two edges after release,
-                        and ``pil_ready_k`` is high at the third.
+   Core reset           The bench passes each ``rst_core_n_k`` through a model of the
+                        three-stage synchronizer, judged from its fourth clk_core edge.
+                        ``det_ready_k``, ``pil_ready_k`` and ``llr_valid_k`` are low at
+                        every edge at which the second stage is low. Once the second and
+                        third stages have both been low, ``pil_ready_k`` is high at the
+                        first edge with the second stage high, the third after the pin
+                        rose.
    Pass-through         At every edge of both clocks after the resets have acted, the
                         ``ahbs_*`` request pins equal the ``ahb_*`` request and
                         ``ahbs_hsel`` is 0.
@@ -138,17 +141,17 @@ rounds.
    5      pilot_twice  seq_stream     seq_tone
    =====  ===========  =============  ==========
 
-.. table:: Figures of the runs (Verilator 5.046, build 40 s)
+.. table:: Figures of the runs (Verilator 5.046, build 167 s)
 
    ====================  ==========  ===========
    Item                  stack       traffic
    ====================  ==========  ===========
-   Run time              0.07 s      0.34 s
+   Run time              0.09 s      1.20 s
    Simulated time        2.0 us      12.0 us
-   clk_core cycles       2,213       13,419
-   clk_fab cycles        790         4,788
+   clk_core cycles       2,205       13,239
+   clk_fab cycles        787         4,724
    Transfers per slot    22, 29, 33  207, 206, 149
-   Pass-through checks   3,757       22,959
+   Pass-through checks   3,743       22,651
    ====================  ==========  ===========
 
 Check on a broken stack
@@ -179,8 +182,9 @@ pass the file to the script in ``STACK_RTL``, for example::
    fab_resets    ``rst_fab_n_1`` and ``rst_fab_n_2`` swapped     Slot protocol: slot 1 answers its first ID read
                                                                  at once, because instance 1 is still in reset
    core_resets   ``rst_core_n_1`` and ``rst_core_n_2`` swapped   Core reset: ``pil_ready_1`` low at the third
-                                                                 edge after release, ``pil_ready_2`` high while
-                                                                 ``rst_core_n_2`` is low
+                                                                 edge after ``rst_core_n_1`` rose, and
+                                                                 ``pil_ready_2`` high with the second stage of
+                                                                 ``rst_core_n_2`` still low
    ============  ==============================================  ==============================================
 
 The unchanged stack passes the same build.

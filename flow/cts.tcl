@@ -9,17 +9,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(DMAP_ROOT)/flow/clock_gates.tcl
 detailed_placement -max_displacement {1000 200}
 
-# Leave the split gates' own nets without buffers, so each gate drives its registers directly.
-if {$::env(DMAP_CTS_SKIP_GATED)} {
-  set gated_nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-  }
-  set_cts_config -skip_nets $gated_nets
-}
-
 # build the trees of both clocks
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$::env(DMAP_CTS_OPTIONS) \

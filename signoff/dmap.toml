@@ -28,9 +28,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL declares the ports only"
 
-# asynchronous core reset, released by its own synchronizers
+# asynchronous core reset, synchronized on both edges in the core and asserted at once on the fab side
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released by two-stage synchronizers"
+reason = "rst_core_n reaches only the first stage of the core's reset synchronizer and the clears of the fab side's reset synchronizer"

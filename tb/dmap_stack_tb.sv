@@ -249,7 +249,9 @@ module dmap_stack_tb;
   int           slot_errors [INSTANCES];
   int           fab_reset_edges [INSTANCES];
   bit           fab_armed [INSTANCES];
-  int           core_release_edges [INSTANCES];
+  logic [2:0]   core_sync [INSTANCES];
+  int           core_sync_edges [INSTANCES];
+  bit           core_logic_reset [INSTANCES];
   int           release_fab;
   bit           passthrough_armed;
   int           passthrough_checks;
@@ -334,7 +336,9 @@ module dmap_stack_tb;
       rst_fab_n[k] = 1'b0;
       fab_reset_edges[k] = 0;
       fab_armed[k] = 1'b0;
-      core_release_edges[k] = 0;
+      core_sync[k] = 3'b000;
+      core_sync_edges[k] = 0;
+      core_logic_reset[k] = 1'b0;
       nru_value[k] = '0;
       case_name[k] = "";
       config_lines[k] = 0;
@@ -416,7 +420,7 @@ module dmap_stack_tb;
 
   always @(posedge clk_core) begin
     for (int k = 0; k < INSTANCES; k++) begin
-      if (active[k] && rst_core_n[k]) begin
+      if (active[k]) begin
         if (det_valid[k] && det_ready[k]) det_sent[k] <= det_sent[k] + 1;
         if (pil_valid[k] && pil_ready[k]) pil_sent[k] <= pil_sent[k] + 1;
       end
@@ -471,23 +475,24 @@ module dmap_stack_tb;
     end
   end
 
-  // Each instance must follow its own rst_core_n: no handshake in reset or in
-  // the two edges that the synchronizer needs, then pil_ready is high. An
-  // idle instance never raises llr_valid.
+  // Each instance must follow its own rst_core_n through three flops on
+  // clk_core. The second closes the ports, and the logic is in reset while
+  // the second and third are both low. The model is judged from its fourth
+  // edge, since the gate-level runs start the real flops at random. An idle
+  // instance never raises llr_valid.
   always @(posedge clk_core) begin
     for (int k = 0; k < INSTANCES; k++) begin
-      if (!rst_core_n[k]) begin
-        if (det_ready[k] !== 1'b0) error($sformatf("det_ready_%0d high during core reset", k));
-        if (pil_ready[k] !== 1'b0) error($sformatf("pil_ready_%0d high during core reset", k));
-        if (llr_valid[k] !== 1'b0) error($sformatf("llr_valid_%0d high during core reset", k));
-        core_release_edges[k] = 0;
-      end else if (core_release_edges[k] < 3) begin
-        if (core_release_edges[k] < 2 && (det_ready[k] !== 1'b0 || pil_ready[k] !== 1'b0))
-          error($sformatf("instance %0d: det_ready %b pil_ready %b at edge %0d after core reset release", k,
-                          det_ready[k], pil_ready[k], core_release_edges[k] + 1));
-        if (core_release_edges[k] == 2 && pil_ready[k] !== 1'b1)
-          error($sformatf("instance %0d: pil_ready low at the third edge after core reset release", k));
-        core_release_edges[k] = core_release_edges[k] + 1;
+      if (core_sync_edges[k] < 3) begin
+        core_sync_edges[k] = core_sync_edges[k] + 1;
+      end else if (!core_sync[k][1]) begin
+        if (det_ready[k] !== 1'b0 || pil_ready[k] !== 1'b0 || llr_valid[k] !== 1'b0)
+          error($sformatf("instance %0d: det_ready %b pil_ready %b llr_valid %b at a clk_core edge with the second synchronizer stage of rst_core_n_%0d low",
+                          k, det_ready[k], pil_ready[k], llr_valid[k], k));
+        if (!core_sync[k][2]) core_logic_reset[k] = 1'b1;
+      end else if (core_logic_reset[k]) begin
+        core_logic_reset[k] = 1'b0;
+        if (pil_ready[k] !== 1'b1)
+          error($sformatf("instance %0d: pil_ready low at the third clk_core edge after rst_core_n_%0d rose", k, k));
       end else if (core_armed) begin
         if (active[k]) begin
           if (llr_valid[k] !== 1'b0 && llr_valid[k] !== 1'b1) error($sformatf("llr_valid_%0d unknown", k));
@@ -495,6 +500,7 @@ module dmap_stack_tb;
           error($sformatf("llr_valid_%0d high on an idle instance", k));
         end
       end
+      core_sync[k] <= {core_sync[k][1:0], rst_core_n[k]};
     end
   end
 
@@ -510,7 +516,7 @@ module dmap_stack_tb;
     logic [161:0] beat;
     logic [143:0] data_mask;
     for (int k = 0; k < INSTANCES; k++) begin
-      if (!active[k] || !rst_core_n[k]) begin
+      if (!active[k] || !core_sync[k][1]) begin
         llr_held[k] <= 1'b0;
       end else begin
         beat = llr_outputs(k);

@@ -15,9 +15,11 @@ module dmap_tb;
   localparam realtime RESET_SKEW = 0.3;
   localparam realtime RESET_LEAD = 0.005;
 
-  localparam int COMMIT_FAB_CYCLES = 40;
+  localparam int IDLE_COMMIT_FAB_CYCLES = 9;
   localparam int CUT_BEATS = 1000;
-  localparam int CUT_WAIT_CYCLES = 32;
+  localparam int SHORT_CUT_BEATS = 24;
+  localparam int PRESENT_DELAY = 30;
+  localparam int PLAN_STEPS = 8;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
@@ -215,9 +217,32 @@ module dmap_tb;
   int           pil_offset;
   int           pil_limit;
   int           pil_gap_percent;
-  int           det_cut_at;
-  int           det_cut_to;
   int           det_sop_at;
+  int           det_pause;
+  bit           det_waiting;
+  int           det_offered_at;
+
+  // Plans of segments [from, to) of the vectors, which the streams follow
+  // in turn. A detector segment also names the beat that it marks as a
+  // packet start and the cycles for which its first beat is held back.
+  int           det_plan_from [PLAN_STEPS];
+  int           det_plan_to [PLAN_STEPS];
+  int           det_plan_sop [PLAN_STEPS];
+  int           det_plan_pause [PLAN_STEPS];
+  int           det_plan_steps;
+  int           det_plan_step;
+  int           segment_first_cycle [PLAN_STEPS];
+  int           segment_first_offer [PLAN_STEPS];
+  int           segment_last_cycle [PLAN_STEPS];
+  int           pil_plan_from [PLAN_STEPS];
+  int           pil_plan_to [PLAN_STEPS];
+  int           pil_plan_steps;
+  int           pil_plan_step;
+  int           llr_plan_from [PLAN_STEPS];
+  int           llr_plan_to [PLAN_STEPS];
+  int           llr_plan_steps;
+  int           llr_plan_step;
+  int           llr_segment_last_cycle [PLAN_STEPS];
   logic [2:0]   outputs_at_reset;
 
   // core reset synchronizer as the ports see it, bit 0 taking the pin
@@ -257,6 +282,7 @@ module dmap_tb;
   transfer_t    op_list [OPS];
   logic [31:0]  op_rdata [OPS];
   logic         op_resp [OPS];
+  realtime      op_address_time [OPS];
   int           ops;
   bit           ahb_engine_active;
   int           ahb_requests;
@@ -429,9 +455,16 @@ module dmap_tb;
     pil_offset = 0;
     pil_limit = 0;
     pil_gap_percent = 0;
-    det_cut_at = -1;
-    det_cut_to = 0;
     det_sop_at = -1;
+    det_pause = 0;
+    det_waiting = 1'b0;
+    det_offered_at = 0;
+    det_plan_steps = 0;
+    det_plan_step = 0;
+    pil_plan_steps = 0;
+    pil_plan_step = 0;
+    llr_plan_steps = 0;
+    llr_plan_step = 0;
     outputs_at_reset = '0;
     core_sync = 3'b000;
     core_sync_edges = 0;
@@ -582,7 +615,7 @@ module dmap_tb;
         det_stream = 2'($urandom);
         det_sop = 1'b0;
         det_eos = 1'b0;
-      end else if (index < det_limit && (det_valid || $urandom_range(99) >= det_gap_percent)) begin
+      end else if (index < det_limit && det_pause == 0 && (det_valid || $urandom_range(99) >= det_gap_percent)) begin
         beat = det_mem[index];
         det_valid = 1'b1;
         det_i = {beat[23:12], beat[11:0]};
@@ -627,26 +660,36 @@ module dmap_tb;
     end
   end
 
-  // The pin passes three flops on clk_core. The ports are closed while the
-  // second or third is low, and the logic is in reset while the third is low.
-  // The model starts closed but is judged only once the pin has reached its
-  // third stage, because the gate-level runs start the real flops from random
-  // or all-ones values.
+  // The pin passes three flops on clk_core. The second closes the ports, and
+  // the logic is in reset while the second and third are both low. The model
+  // is judged only from its fourth edge, because the gate-level runs start
+  // the real flops from random or all-ones values.
   always @(posedge clk_core) begin
     logic ports_open;
+    logic logic_reset;
     int   index;
-    ports_open = core_sync[1] && core_sync[2];
+    int   step;
+    int   offered;
+    ports_open = core_sync[1];
+    logic_reset = !core_sync[1] && !core_sync[2];
     core_sync <= {core_sync[1:0], rst_core_n};
     if (core_sync_edges < 3) begin
       core_sync_edges <= core_sync_edges + 1;
     end else if (!ports_open) begin
-      if (det_ready !== 1'b0) error("reset pin: det_ready high at a clk_core edge with the second or third synchronizer stage low");
-      if (pil_ready !== 1'b0) error("reset pin: pil_ready high at a clk_core edge with the second or third synchronizer stage low");
-      if (llr_valid !== 1'b0) error("reset pin: llr_valid high at a clk_core edge with the second or third synchronizer stage low");
-      if (!core_sync[2]) core_logic_reset <= 1'b1;
+      if (det_ready !== 1'b0) error("reset pin: det_ready high at a clk_core edge with the second synchronizer stage low");
+      if (pil_ready !== 1'b0) error("reset pin: pil_ready high at a clk_core edge with the second synchronizer stage low");
+      if (llr_valid !== 1'b0) error("reset pin: llr_valid high at a clk_core edge with the second synchronizer stage low");
+      if (logic_reset) core_logic_reset <= 1'b1;
     end else if (core_logic_reset) begin
+      // first edge with the ports open after the logic was in reset
       core_logic_reset <= 1'b0;
-      if (pil_ready !== 1'b1) error("reset pin: pil_ready low at the first clk_core edge after the logic left reset");
+      if (pil_ready !== 1'b1) error("reset pin: pil_ready low at the third clk_core edge after rst_core_n rose");
+      if (!det_sop && det_ready !== 1'b1)
+        error("reset pin: det_ready low without det_sop at the third clk_core edge after rst_core_n rose");
+      if (det_valid && det_sop && det_ready !== 1'b0)
+        error("reset pin: det_ready high on a packet start at the third clk_core edge after rst_core_n rose, before a table can be taken");
+      if (llr_valid !== 1'b0) error("reset pin: llr_valid high at the third clk_core edge after rst_core_n rose");
+      if (llr_outputs() >> 144 !== '0) error("reset pin: an llr_* output other than llr_data not 0 after a core reset");
     end
 
     // count what still moves after the pin fell
@@ -656,28 +699,59 @@ module dmap_tb;
       if (llr_valid && llr_ready) reset_llr_beats <= reset_llr_beats + 1;
     end
 
-    // follow the detector and pilot streams
+    // note when the beat on offer was first presented
+    offered = det_waiting ? det_offered_at : core_cycle;
+    det_waiting <= det_valid && !det_ready && det_stray == 0;
+    det_offered_at <= offered;
+    if (det_pause > 0) det_pause <= det_pause - 1;
+
+    // follow the detector stream and its plan
     if (det_valid && det_ready && det_stray > 0) begin
       det_stray <= det_stray - 1;
     end else if (det_valid && det_ready) begin
       index = det_accepted + det_offset;
       if (index < DET_LINES) det_cycle[index] <= core_cycle;
       det_accepted <= det_accepted + 1;
-      if (index + 1 == det_cut_at) begin
-        det_offset <= det_offset + det_cut_to - det_cut_at;
-        det_cut_at <= -1;
+      if (det_plan_step < det_plan_steps) begin
+        step = det_plan_step;
+        if (index == det_plan_from[step] && segment_first_cycle[step] < 0) begin
+          segment_first_cycle[step] <= core_cycle;
+          segment_first_offer[step] <= offered;
+        end
+        if (index + 1 == det_plan_to[step]) begin
+          segment_last_cycle[step] <= core_cycle;
+          if (step + 1 < det_plan_steps) begin
+            det_offset <= det_offset + det_plan_from[step + 1] - index - 1;
+            det_limit <= det_plan_to[step + 1];
+            det_sop_at <= det_plan_sop[step + 1];
+            det_pause <= det_plan_pause[step + 1];
+          end
+          det_plan_step <= step + 1;
+        end
       end
     end
-    if (pil_valid && pil_ready)
+
+    // follow the pilot stream and its plan
+    if (pil_valid && pil_ready) begin
+      index = pil_accepted + pil_offset;
       pil_accepted <= pil_accepted + 1;
+      if (pil_plan_step < pil_plan_steps && index + 1 == pil_plan_to[pil_plan_step]) begin
+        if (pil_plan_step + 1 < pil_plan_steps) begin
+          pil_offset <= pil_offset + pil_plan_from[pil_plan_step + 1] - index - 1;
+          pil_limit <= pil_plan_to[pil_plan_step + 1];
+        end
+        pil_plan_step <= pil_plan_step + 1;
+      end
+    end
   end
 
   // Check that the handshake outputs move only at clk_core edges. det_ready
   // also follows det_sop, which the bench moves CORE_SKEW after an edge. The
-  // reset pin never moves at either time.
+  // reset pin never moves at either time. In scan mode the pin resets the
+  // logic behind the ports directly, so the check is left out there.
   function automatic void check_output_change(input string name, input bit follows_input);
     realtime since;
-    if ($realtime == 0.0) return;
+    if ($realtime == 0.0 || scan_mode) return;
     since = $realtime - core_edge_time;
     if (since < 0.0005) return;
     if (follows_input && since > CORE_SKEW - 0.0005 && since < CORE_SKEW + 0.0005) return;
@@ -722,7 +796,7 @@ module dmap_tb;
     logic [167:0] expected;
     logic [143:0] data_mask;
     string        skipped;
-    if (!(core_sync[1] && core_sync[2])) begin
+    if (!core_sync[1]) begin
       llr_held <= 1'b0;
     end else begin
       // hold a stalled beat
@@ -735,6 +809,12 @@ module dmap_tb;
       if (llr_valid && llr_ready) begin
         index = llr_accepted + llr_offset;
         llr_accepted <= llr_accepted + 1;
+        if (llr_plan_step < llr_plan_steps && index + 1 == llr_plan_to[llr_plan_step]) begin
+          llr_segment_last_cycle[llr_plan_step] <= core_cycle;
+          if (llr_plan_step + 1 < llr_plan_steps)
+            llr_offset <= llr_offset + llr_plan_from[llr_plan_step + 1] - index - 1;
+          llr_plan_step <= llr_plan_step + 1;
+        end
         data_mask = '0;
         for (int n = 0; n < 24; n++)
           if (n < int'(llr_count)) data_mask[6*n +: 6] = 6'h3F;
@@ -941,6 +1021,7 @@ module dmap_tb;
         end
         data_index = -1;
         if (address_index < ops) begin
+          op_address_time[address_index] = $realtime - FAB_SKEW;
           if (op_list[address_index].trans[1] && op_list[address_index].slot != 3) data_index = address_index;
           address_index = address_index + 1;
         end
@@ -1257,23 +1338,118 @@ module dmap_tb;
     $display("case %s: first symbol sent, packet left open at %0t", case_name[id], $realtime);
   endtask
 
-  // Wait for COMMIT_DONE with COMMIT_PENDING clear.
-  task automatic wait_commit_taken(input realtime start, input string what);
-    logic [31:0] value;
-    int          cycles;
-    do begin
-      ahb_read(ADDRESS_STATUS, value);
-      cycles = int'(($realtime - start) / 2.5);
-    end while (value[1:0] != 2'b10 && cycles <= COMMIT_FAB_CYCLES);
-    if (value[1:0] != 2'b10)
-      fatal($sformatf("%s: STATUS 0x%08h after %0d clk_fab cycles, but with no packet open the core must take the table at once",
-                      what, value, cycles));
-    $display("%s: commit taken within %0d clk_fab cycles", what, cycles);
+  // Commit with the block idle and no packet open. The NRU write whose
+  // address phase falls in the data phase of the COMMIT write must get ERROR.
+  // An IDLE then places the reads of STATUS so that the last one has its
+  // address phase IDLE_COMMIT_FAB_CYCLES edges after that data phase.
+  task automatic idle_commit(input string what, input logic [4:0] nru);
+    int first_done;
+    op_clear();
+    op_push(write_word(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY));
+    op_push(write_word(ADDRESS_NRU, 32'(nru ^ 5'h3), RESPONSE_ERROR));
+    op_push(make_transfer(2'b00, 0, 1'b0, ADDRESS_ID, 3'd2, '0, RESPONSE_ANY, '0, '0));
+    for (int read = 0; read < 4; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
+    op_push(read_word(ADDRESS_NRU, 32'(nru), 32'h1F));
+    ahb_execute();
+    if (op_address_time[6] - op_address_time[0] != 2.5 * (IDLE_COMMIT_FAB_CYCLES + 1))
+      fatal($sformatf("%s: last STATUS read placed %0.1f ns after the COMMIT write", what,
+                      op_address_time[6] - op_address_time[0]));
+    first_done = -1;
+    for (int read = 3; read >= 0; read--)
+      if (op_rdata[3 + read][1:0] == 2'b10) first_done = 3 + 2 * read;
+    if (op_rdata[6][1:0] != 2'b10)
+      error($sformatf("%s: STATUS 0x%08h %0d clk_fab cycles after the data phase of the COMMIT write, but the idle core must have taken the table",
+                      what, op_rdata[6], IDLE_COMMIT_FAB_CYCLES));
+    else
+      $display("%s: commit done at the read %0d clk_fab cycles after the data phase of the COMMIT write", what,
+               first_done);
   endtask
 
-  task automatic idle_commit(input string what);
-    ahb_write(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY);
-    wait_commit_taken($realtime, what);
+  // The LLR beat at the given time ended the packet and left the block
+  // empty, so the core takes the pending table at once. Allow the commit the
+  // clk_fab cycles of an idle one from that beat.
+  task automatic commit_after_packet(input realtime handshake, input string what);
+    realtime due;
+    int      first_done;
+    due = handshake + IDLE_COMMIT_FAB_CYCLES * 2.5;
+    op_clear();
+    for (int read = 0; read < 8; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
+    ahb_execute();
+    if (op_address_time[7] < due) fatal($sformatf("%s: the reads of STATUS end too early", what));
+    first_done = -1;
+    for (int read = 7; read >= 0; read--) begin
+      if (op_rdata[read][1:0] == 2'b10) first_done = read;
+      if (op_address_time[read] >= due && op_rdata[read][1:0] != 2'b10)
+        error($sformatf("%s: STATUS 0x%08h %0.1f ns after the last LLR beat of the packet, but the core must have taken the table",
+                        what, op_rdata[read], op_address_time[read] - handshake));
+    end
+    if (first_done >= 0)
+      $display("%s: commit done at the read %0.1f clk_fab cycles after the last LLR beat", what,
+               (op_address_time[first_done] - handshake) / 2.5);
+  endtask
+
+  // Fill in one segment of a stream's plan.
+  task automatic plan_detector(input int step, input int from, input int to, input int sop_at, input int pause);
+    det_plan_from[step] = from;
+    det_plan_to[step] = to;
+    det_plan_sop[step] = sop_at;
+    det_plan_pause[step] = pause;
+  endtask
+
+  task automatic plan_pilots(input int step, input int from, input int to);
+    pil_plan_from[step] = from;
+    pil_plan_to[step] = to;
+  endtask
+
+  task automatic plan_llr(input int step, input int from, input int to);
+    llr_plan_from[step] = from;
+    llr_plan_to[step] = to;
+  endtask
+
+  // Start each stream at the first segment of its plan.
+  task automatic plans_start(input int det_steps, input int pil_steps, input int llr_steps);
+    for (int step = 0; step < PLAN_STEPS; step++) begin
+      segment_first_cycle[step] = -1;
+      segment_first_offer[step] = -1;
+      segment_last_cycle[step] = -1;
+      llr_segment_last_cycle[step] = -1;
+    end
+    det_plan_step = 0;
+    det_plan_steps = det_steps;
+    if (det_steps > 0) begin
+      det_offset = det_plan_from[0] - det_accepted;
+      det_limit = det_plan_to[0];
+      det_sop_at = det_plan_sop[0];
+      det_pause = det_plan_pause[0];
+    end
+    pil_plan_step = 0;
+    pil_plan_steps = pil_steps;
+    if (pil_steps > 0) begin
+      pil_offset = pil_plan_from[0] - pil_accepted;
+      pil_limit = pil_plan_to[0];
+    end
+    llr_plan_step = 0;
+    llr_plan_steps = llr_steps;
+    if (llr_steps > 0) llr_offset = llr_plan_from[0] - llr_accepted;
+  endtask
+
+  task automatic plans_stop();
+    det_plan_steps = 0;
+    pil_plan_steps = 0;
+    llr_plan_steps = 0;
+    det_sop_at = -1;
+  endtask
+
+  // Wait for the first beat of a detector segment, or for the whole plan
+  // when the step is past its end.
+  task automatic wait_segment(input int step, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (step < det_plan_steps ? segment_first_cycle[step] < 0 : det_plan_step < det_plan_steps) begin
+      core_wait(1);
+      waited = waited + 1;
+      if (waited > limit) fatal($sformatf("%s: not reached after %0d cycles", what, waited));
+    end
   endtask
 
   // Cases are loaded by one process, so that the loader is compiled once.
@@ -1486,9 +1662,10 @@ module dmap_tb;
   // Tone and stream sequence errors.
   task automatic run_sequence();
     int id;
+    int next;
     int accepted;
-    int waited;
-    int gap;
+    int cut;
+    int first;
     load("seq_tone", id);
     play_case(id);
     load("seq_stream", id);
@@ -1515,41 +1692,84 @@ module dmap_tb;
     finish_case(id, 1'b1);
     check_status(id);
 
-    // Start a packet with the second full symbol of the workload, marked as a
-    // packet start, and cut it off after CUT_BEATS beats with the whole
-    // workload packet. Only the first pilot goes with the cut symbol, and it
-    // is sent again for the packet.
+    // Cut the workload's second symbol off with packet starts. Sent as a
+    // packet start, it is cut after SHORT_CUT_BEATS beats by itself, which is
+    // presented PRESENT_DELAY cycles late, and then after CUT_BEATS beats by
+    // the workload's first symbol. The second symbol of that packet is cut
+    // while the first still drains, by the whole workload packet. Each of
+    // these packet starts is taken at the latest of three edges, and here a
+    // different one is the latest each time.
     load("workload", id);
+    load("small", next);
     find_symbols(id);
     if (symbol_det_last[1] - symbol_det_first[1] + 1 <= CUT_BEATS) fatal("workload symbol too short to cut");
     configure(id);
-    restart_streams(id, 1'b0);
-    det_offset = symbol_det_first[1] - det_accepted;
-    det_sop_at = symbol_det_first[1];
-    det_cut_at = symbol_det_first[1] + CUT_BEATS;
-    det_cut_to = case_det_start[id];
-    det_limit = case_det_end[id];
-    pil_limit = case_pil_start[id] + 1;
-    wait_det(symbol_det_first[1] + 1, case_limit(id), "first beat of the symbol to cut");
-    pil_offset = case_pil_start[id] - pil_accepted;
-    pil_limit = case_pil_end[id];
-    waited = 0;
-    while (det_cut_at >= 0) begin
-      core_wait(1);
-      waited = waited + 1;
-      if (waited > case_limit(id)) fatal($sformatf("cut-off symbol: %0d beats never sent", CUT_BEATS));
-    end
+    cut = symbol_det_first[1];
+    first = case_det_start[id];
+    plan_detector(0, cut, cut + SHORT_CUT_BEATS, cut, 0);
+    plan_detector(1, cut, cut + CUT_BEATS, cut, PRESENT_DELAY);
+    plan_detector(2, first, cut + CUT_BEATS, -1, 0);
+    plan_detector(3, first, case_det_end[id], -1, 0);
+    plan_detector(4, first, first + CUT_BEATS, -1, 0);
+    plan_pilots(0, case_pil_start[id], case_pil_start[id] + 1);
+    plan_pilots(1, case_pil_start[id], case_pil_start[id] + 1);
+    plan_pilots(2, case_pil_start[id], case_pil_start[id] + 2);
+    plan_pilots(3, case_pil_start[id], case_pil_end[id]);
+    plan_pilots(4, case_pil_start[id], case_pil_start[id] + 1);
+    plan_pilots(5, case_pil_start[next], case_pil_end[next]);
+    plan_llr(0, case_llr_start[id], symbol_llr_last[0] + 1);
+    plan_llr(1, case_llr_start[id], case_llr_end[id]);
+    plan_llr(2, case_llr_start[next], case_llr_end[next]);
+    plans_start(5, 6, 3);
     llr_note = " after a packet start cut a symbol off";
-    wait_det(case_det_start[id] + 1, 10 * CUT_WAIT_CYCLES, "cut-off symbol: packet start after the cut");
-    det_sop_at = -1;
-    gap = det_cycle[case_det_start[id]] - det_cycle[symbol_det_first[1] + CUT_BEATS - 1] - 1;
-    $display("packet start taken %0d cycles after %0d beats of a symbol", gap, CUT_BEATS);
-    if (gap > CUT_WAIT_CYCLES)
-      error($sformatf("cut-off symbol: packet start waited %0d cycles after the cut, over %0d", gap, CUT_WAIT_CYCLES));
-    finish_case(id, 1'b1);
-    llr_note = "";
+
+    // check the outputs once the cut while draining has been taken
+    wait_segment(3, case_limit(id), "cut-off symbol: packet start after a drain");
+    core_wait(2);
+    if (llr_valid !== 1'b0 || llr_outputs() >> 144 !== '0)
+      error("cut-off symbol: an llr_* output other than llr_data not 0 after the symbol was dropped");
+
+    // time each packet start
+    wait_llr(case_llr_end[id], case_limit(id), "cut-off symbol: workload after the cuts");
+    cut_start_edge("presented late", 1, segment_first_offer[1] + 2, segment_last_cycle[0] + 10, 0);
+    cut_start_edge("cut with nothing draining", 2, segment_last_cycle[1] + 10, segment_first_offer[2] + 2, 0);
+    cut_start_edge("cut while the first symbol drains", 3, llr_segment_last_cycle[0] + 3, segment_last_cycle[2] + 10,
+                   segment_first_offer[3] + 2);
     poll(ADDRESS_STATUS, sticky_bits(id) | 32'h0000_0400 | (1 << COMMIT_DONE) | (1 << TABLE_VALID), 32'h0000_0F0F,
          "cut-off symbol: status with TONE_ERR");
+
+    // Cut the first symbol of a workload packet with a packet of small whose
+    // commit is pending. The take follows the drop, and TONE_ERR, set when
+    // the packet start is taken, must survive it.
+    wait_segment(5, case_limit(id), "cut-off symbol: first symbol of the last workload packet");
+    write_table(next);
+    commit();
+    fab_wait(20);
+    ahb_check(ADDRESS_STATUS, 32'h1, 32'h3);
+    det_plan_steps = 0;
+    det_sop_at = -1;
+    det_offset = case_det_start[next] - det_accepted;
+    det_limit = case_det_end[next];
+    finish_case(next, 1'b1);
+    llr_note = "";
+    plans_stop();
+    poll(ADDRESS_STATUS, sticky_bits(next) | 32'h0000_0400 | (1 << COMMIT_DONE) | (1 << TABLE_VALID), 32'h0000_0F0F,
+         "cut-off symbol: status with TONE_ERR after a take");
+  endtask
+
+  // Check the edge at which a packet start after a cut-off symbol was taken,
+  // against the latest of the edges that the rule gives.
+  task automatic cut_start_edge(input string what, input int step, input int latest, input int other,
+                                input int another);
+    int taken;
+    taken = segment_first_cycle[step];
+    $display("cut-off symbol, %s: packet start taken at core cycle %0d, due at %0d (other bounds %0d and %0d)",
+             what, taken, latest, other, another);
+    if (other >= latest || another >= latest)
+      error($sformatf("cut-off symbol, %s: the case does not make the bound at %0d the latest", what, latest));
+    if (taken != latest)
+      error($sformatf("cut-off symbol, %s: packet start taken %0d clk_core edges from the edge that the rule gives",
+                      what, taken - latest));
   endtask
 
   // Core reset in mid-packet, and during a pending commit.
@@ -1596,6 +1816,8 @@ module dmap_tb;
       end else begin
         core_wait(2);
       end
+      if (attempt == 1 && (reset_beats == 0 || reset_llr_beats == 0))
+        error("reset pin: no beat or LLR beat taken at the first clk_core edge after rst_core_n fell, where the ports are still open");
       restart_streams(id, 1'b0);
       core_reset_release();
       core_wait(4);
@@ -1773,9 +1995,20 @@ module dmap_tb;
     return 0;
   endfunction
 
+  // The pilot on offer across the release is taken at the third clk_core
+  // edge after rst_core_n rose, and not before.
+  task automatic first_pilot_after_release(input int accepted);
+    core_wait(2);
+    if (pil_accepted != accepted) error("reset pin: pilot taken at the first or second clk_core edge after rst_core_n rose");
+    core_wait(1);
+    if (pil_accepted != accepted + 1) error("reset pin: pilot not taken at the third clk_core edge after rst_core_n rose");
+    core_wait(1);
+  endtask
+
   // A transfer on every port in the first cycle after each reset.
   task automatic run_first_access();
     int id;
+    int accepted;
     load("small", id);
 
     // take the table in the first fab cycle while the core is still in reset
@@ -1794,8 +2027,7 @@ module dmap_tb;
     core_wait(4);
     core_reset_release();
     if (!(det_valid && pil_valid)) error("no beat and pilot offered across the core reset release");
-    core_wait(4);
-    if (pil_accepted == 0) error("first pilot not accepted at the fourth edge after core reset release");
+    first_pilot_after_release(0);
     finish_case(id, 1'b1);
     check_status(id);
 
@@ -1813,9 +2045,33 @@ module dmap_tb;
     commit();
     restart_streams(id, 1'b1);
     core_wait(6);
+    accepted = pil_accepted;
     core_reset_release();
     if (!(det_valid && pil_valid)) error("no beat and pilot offered across the core reset release");
-    core_wait(4);
+    first_pilot_after_release(accepted);
+    finish_case(id, 1'b1);
+    check_status(id);
+
+    // The same in scan mode, where the pin resets the logic directly and the
+    // second stage still closes the ports. scan_mode moves only while both
+    // reset paths agree, so that it cannot pulse the reset. A fab reset alone
+    // first meets a commit that the open packet holds, and must keep it.
+    scan_mode = 1'b1;
+    send_first_symbol(id);
+    write_table(id);
+    commit();
+    fab_reset_pulse(ADDRESS_NRU, case_nru(id) ^ 32'h3, RESPONSE_ERROR, case_nru(id));
+    ahb_check(ADDRESS_STATUS, 32'h1, 32'h3);
+    core_reset_assert();
+    core_wait(6);
+    ahb_write(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY);
+    restart_streams(id, 1'b1);
+    core_wait(6);
+    accepted = pil_accepted;
+    core_reset_release();
+    first_pilot_after_release(accepted);
+    scan_mode = 1'b0;
+    $display("scan mode core reset done at %0t", $realtime);
     finish_case(id, 1'b1);
     check_status(id);
   endtask
@@ -1924,11 +2180,22 @@ module dmap_tb;
     // After a packet whose codewords have all ended, a commit is taken with no
     // packet following, and so is the next one after that take.
     write_sixteen_entries();
-    idle_commit("idle commit: sixteen entries after mod_b12");
+    idle_commit("idle commit: sixteen entries after mod_b12", 5'd16);
     write_table(id);
-    idle_commit("idle commit: small after a take");
+    idle_commit("idle commit: small after a take", 5'(case_nru(id)));
+
+    // The take ended the packet, so beats without det_sop are taken and
+    // dropped with no error: three random beats, then the second symbol of
+    // small with pilots on offer, then small from its packet start.
+    find_symbols(id);
     restart_streams(id, 1'b1);
+    det_stray = 3;
+    plan_detector(0, symbol_det_first[1], symbol_det_last[1] + 1, -1, 0);
+    plan_detector(1, case_det_start[id], case_det_end[id], -1, 0);
+    plans_start(2, 0, 0);
     finish_case(id, 1'b1);
+    if (det_stray != 0) error($sformatf("%0d beats without a packet start not taken after a take", det_stray));
+    plans_stop();
     check_status(id);
 
     // A commit raised while a packet is open waits for its last codeword, even
@@ -1946,7 +2213,7 @@ module dmap_tb;
     det_limit = case_det_end[id];
     pil_limit = case_pil_end[id];
     wait_llr(case_llr_end[id], case_limit(id), "small after its commit waited");
-    wait_commit_taken($realtime, "open packet: mod_b12 after the last codeword of small");
+    commit_after_packet($realtime - CORE_SKEW - 0.05, "open packet: mod_b12 after the last codeword of small");
     finish_case(id, 1'b1);
     restart_streams(last, 1'b1);
     finish_case(last, 1'b1);

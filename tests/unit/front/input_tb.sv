@@ -37,6 +37,12 @@ module input_tb;
   logic                     commit_request = 1'b0;
   logic                     take;
   logic                     readout_idle;
+  logic                     symbol_done = 1'b0;
+  logic                     symbol_drop;
+
+  // Codewords run past the last symbol of every packet here, so only a take
+  // or a packet start ends a packet.
+  logic                     codewords_ended = 1'b0;
 
   // outputs
   logic                  rot_valid;
@@ -95,6 +101,9 @@ module input_tb;
     .commit_request      (commit_request),
     .take                (take),
     .readout_idle        (readout_idle),
+    .codewords_ended     (codewords_ended),
+    .symbol_done         (symbol_done),
+    .symbol_drop         (symbol_drop),
     .rot_valid           (rot_valid),
     .rot_i               (rot_i),
     .rot_q               (rot_q),
@@ -157,7 +166,35 @@ module input_tb;
     check(fifo_fill <= WRITE_FIFO_DEPTH, "write FIFO overflow");
   end
 
-  assign readout_idle = fifo_fill == 0 && outstanding == 0 && !wr_valid;
+  // hold each symbol in the readout for a while after its last write
+  int symbol_leave[$];
+  int symbols_held = 0;
+  int drops = 0;
+
+  always @(posedge clk) begin
+    symbol_done <= 1'b0;
+    if (wr_valid && wr_symbol_end) begin
+      symbol_leave.push_back(cycle + 20);
+    end
+    if (symbol_leave.size() > 0 && symbol_leave[0] <= cycle) begin
+      void'(symbol_leave.pop_front());
+      symbol_done <= 1'b1;
+    end
+    if (reset || symbol_drop) begin
+      symbol_leave.delete();
+      symbol_done <= 1'b0;
+    end
+    symbols_held <= symbol_leave.size();
+    if (!reset && symbol_drop) begin
+      drops <= drops + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    check(!symbol_drop || symbols_held == 0, "symbol dropped with a symbol still in the readout");
+  end
+
+  assign readout_idle = fifo_fill == 0 && outstanding == 0 && !wr_valid && symbols_held == 0;
 
   // expected writes
   typedef struct {
@@ -373,7 +410,7 @@ module input_tb;
   end
 
   // build and send one symbol
-  typedef enum {NORMAL, EARLY_EOS, EXTRA_BEATS, STREAM_FAULT, ORDER_FAULT} fault_t;
+  typedef enum {NORMAL, EARLY_EOS, EXTRA_BEATS, STREAM_FAULT, ORDER_FAULT, CUT_OFF} fault_t;
 
   task automatic send_symbol(input bit sop, input bit packet_first, input logic [11:0] phase, input fault_t fault);
     beat_t beats[$];
@@ -427,6 +464,9 @@ module input_tb;
       end
       ORDER_FAULT: begin
         beats[cut].tone[0] = beats[cut - 1].tone[0];
+      end
+      CUT_OFF: begin
+        beats = beats[0:cut];
       end
       default: begin
       end
@@ -598,6 +638,16 @@ module input_tb;
     join
     drain();
     expect_errors(0, 0, 0, 0, "after reset");
+    check(drops == 0, "no symbol dropped without a cut");
+
+    $display("input_tb: packet start in mid-symbol");
+    pilots.push_back('{1'b1, 12'd701});
+    pilots.push_back('{1'b1, 12'd801});
+    send_symbol(1'b1, 1'b1, 12'd701, CUT_OFF);
+    send_symbol(1'b1, 1'b1, 12'd801, NORMAL);
+    drain();
+    expect_errors(0, 0, 1, 0, "cut-off symbol");
+    check(drops == 1, $sformatf("%0d symbols dropped, expected 1", drops));
 
     $display("input_tb: %0d beats accepted, %0d writes checked", beats_accepted, writes_seen);
     if (failures == 0) begin
