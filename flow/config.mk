@@ -44,7 +44,7 @@ export DMAP_REPAIR_TNS = 10
 export DMAP_REPAIR_ITERATIONS = 1000
 
 # clock trees
-export DMAP_GATE_SINKS ?= 40
+export DMAP_GATE_SINKS ?= 0
 export DMAP_GATE_CELL ?= ICGx2_ASAP7_75t_L
 export DMAP_CTS_INPUT ?= 3_4_place_dp.odb
 export DMAP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L

@@ -5,9 +5,11 @@ load_stage $results/$::env(DMAP_CTS_INPUT)
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
-# split the clock gates by location
-source $::env(DMAP_ROOT)/flow/clock_gates.tcl
-detailed_placement -max_displacement {1000 200}
+# split the clock gates by location, when asked
+if {$::env(DMAP_GATE_SINKS) > 0} {
+  source $::env(DMAP_ROOT)/flow/clock_gates.tcl
+  detailed_placement -max_displacement {1000 200}
+}
 
 # build the trees of both clocks
 repair_clock_inverters
