@@ -10,8 +10,8 @@ estimate_parasitics -placement
 # Split the long pass-through wires into segments, so their repeaters stand at even steps over the height.
 repair_design -max_wire_length $::env(DMAP_MAX_WIRE_LENGTH)
 
-# repair setup, then hold with delay cells
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp
+# Repair setup, then hold with delay cells. Buffer removal is left out, because it undid the pass-through's repeaters and left 236 ps on one segment.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp -skip_buffer_removal
 unset_dont_use $::env(DMAP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 set_dont_use $::env(DONT_USE_CELLS)

@@ -6,10 +6,10 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
-# route with the platform's adjustment on every signal layer
+# Route with the platform's adjustment on every signal layer, and let long nets take the low-resistance layers; the pass-through then gets its upper-layer wire.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(DMAP_LAYER_ADJUSTMENT)
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -critical_nets_percentage $::env(DMAP_CRITICAL_NETS) -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -critical_nets_percentage $::env(DMAP_CRITICAL_NETS) -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -17,14 +17,14 @@ report_tns -digits 1
 
 # repair with the routed parasitics, then route the changed nets
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp -skip_buffer_removal
 unset_dont_use $::env(DMAP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 set_dont_use $::env(DONT_USE_CELLS)
 global_connect
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 check_placement -verbose
 check_supplies
 write_guides $results/route.guide
