@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Route with the platform's adjustment on every signal layer, and let long nets take the low-resistance layers; the pass-through then gets its upper-layer wire.
+# route with the platform's adjustment on every signal layer, resistance-aware
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(DMAP_LAYER_ADJUSTMENT)
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -critical_nets_percentage $::env(DMAP_CRITICAL_NETS) -resistance_aware -verbose
