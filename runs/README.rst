@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow on this machine, on 8 threads, at the slow corner with
 placement parasitics, ideal clocks, scan flops, clock gates, 5% derates and the clock
 uncertainty. WNS and TNS are setup in mode ``func``. Hold is the worst hold slack with
-ideal clocks, before any hold repair. Overflow is that of global placement. No run has
-reached routing yet, so no DRC count exists. Area is the standard-cell area at the stage
+ideal clocks, before any hold repair. Overflow is that of global placement. The
+``route_first`` row is the exception: its figures are at global route, with propagated
+clocks and global-route parasitics, and hold after repair. ``place_fourth`` ran on 4
+threads. No run has finished detailed routing yet, so no DRC count exists. Area is the standard-cell area at the stage
 reached, without taps and macros. The netlists are listed in ``synth_first.rst``.
 
 .. table:: Runs
@@ -20,6 +22,8 @@ reached, without taps and macros. The netlists are listed in ``synth_first.rst``
    place_second, netlist 4   detailed placement  -187.1    -19,755     -6.2     0.099     --   17,150
    place_second, netlist 5   detailed placement  -211.4    -26,385     -7.9     0.098     --   16,939
    place_third, netlist 6    detailed placement  -229.4    -54,344     -10.3    0.100     --   16,928
+   route_first, netlist 6    global route        -181.7    -23,410     2.6      0.100     --   --
+   place_fourth, netlist 7   detailed placement  -208.0    -25,423     -9.6     0.099     --   --
    ========================  ==================  ========  ==========  =======  ========  ===  ========
 
 The records:
@@ -34,4 +38,9 @@ The records:
   changes they need, with its picture ``place_second.png``.
 - ``place_third.rst``: the placement after two rounds of RTL changes, with its picture
   ``place_third.png``.
+- ``place_fourth.rst``: the placement of the seventh netlist, after the second review's
+  changes and four RTL fixes, with its picture ``place_fourth.png``.
+- ``cts_first.rst``: seven clock tree variants on the sixth netlist's placement.
+- ``route_first.rst``: the first layout of the sixth netlist through clock trees, scan
+  chains, repair and global route into detailed route.
 - ``check_faults.rst``: the floorplan check and the flow's stops on planted faults.

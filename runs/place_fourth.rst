@@ -1,7 +1,7 @@
 Fourth placement
 ================
 
-The seventh netlist comes from the RTL after the second review's changes (the idle
+The seventh netlist comes from the RTL of commit e8166cf (the constraints of dcc47cd), after the second review's changes (the idle
 commit, the synchronized core reset, the dropped cut-off symbol) and the four RTL fixes
 that ``place_third`` called for: the deparser's enable copies from the registered FIFO
 count, the boundary compare ahead of the flush select, the sequencer's table read one
@@ -17,16 +17,16 @@ passed all seven rules::
 
 .. table:: Netlist and placement, sixth and seventh netlists
 
-   ===============================  ===================  ===================
-   Figure                           Sixth (37de37a)      Seventh
-   ===============================  ===================  ===================
-   Synthesized cells                128,879 (15,266 um2) 129,691 (15,377 um2)
-   Placed cells, without taps       133,138              134,196
-   SLVT share of placed cells       27.4%                24.9%
-   Worst setup slack                -229.4 ps            -208.0 ps
-   Setup TNS                        -54.3 ns             -25.4 ns
-   Worst hold slack (ideal clocks)  -10.3 ps             -9.6 ps
-   ===============================  ===================  ===================
+   ===============================  =====================  =====================
+   Figure                           Sixth (37de37a)        Seventh
+   ===============================  =====================  =====================
+   Synthesized cells                128,879 (15,266 um2)   129,691 (15,377 um2)
+   Placed cells, without taps       133,138                134,196
+   SLVT share of placed cells       27.4%                  24.9%
+   Worst setup slack                -229.4 ps              -208.0 ps
+   Setup TNS                        -54.3 ns               -25.4 ns
+   Worst hold slack (ideal clocks)  -10.3 ps               -9.6 ps
+   ===============================  =====================  =====================
 
 .. table:: Failing endpoints by unit, seventh netlist
 
