@@ -27,7 +27,7 @@ SDC := $(filter-out constraints/dmap_stack%,$(wildcard constraints/*.sdc))
 SETTINGS := flow/config.mk flow/load.tcl
 
 
-.PHONY: all synth floorplan place global-place cts global-route route final gds check-floorplan check-targets pin-order ci stack-synth clean-flow
+.PHONY: all synth floorplan place global-place cts global-route route final gds views check-views stack check-stack-flat scan-shift signoff check-floorplan check-targets pin-order ci stack-synth clean-flow
 all: gds
 
 # synthesis
@@ -109,6 +109,51 @@ check-targets:
 	CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) CHECK_SETTINGS=$(CHECK_SETTINGS) \
 		CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
 		scripts/run_checks.sh $(CHECK_DB)
+
+# block views: abstract LEF, parasitics and one Liberty model per corner, each in a session of its own
+VIEWS := $(CURDIR)/build/views
+VIEW_SOURCE ?= $(RESULTS)/6_final.odb
+VIEW = $(ORFS) run RUN_LOG_NAME_STEM=views_$(1) RUN_SCRIPT=$(CURDIR)/flow/views.tcl LOG_DIR=$(LOGS) \
+	DMAP_VIEW=$(1) DMAP_VIEW_SOURCE=$(VIEW_SOURCE) DMAP_VIEWS=$(VIEWS)
+views: $(VIEWS)/dmap_ss.lib $(VIEWS)/dmap_tt.lib $(VIEWS)/dmap_ff.lib
+$(VIEWS)/dmap.lef $(VIEWS)/dmap.spef &: $(VIEW_SOURCE) flow/views.tcl $(SETTINGS)
+	$(call VIEW,abstract)
+$(VIEWS)/dmap_ss.lib: $(VIEWS)/dmap.spef $(SDC) $(SETTINGS)
+	$(call VIEW,slow)
+$(VIEWS)/dmap_tt.lib: $(VIEWS)/dmap.spef $(SDC) $(SETTINGS)
+	$(call VIEW,typical)
+$(VIEWS)/dmap_ff.lib: $(VIEWS)/dmap.spef $(SDC) $(SETTINGS)
+	$(call VIEW,fast)
+check-views: views
+	scripts/check_views.sh $(VIEW_SOURCE) $(VIEWS)/dmap.spef
+
+# stack layout: three blocks abutted, joined by their pins
+STACK := $(CURDIR)/build/stack
+STACK_STAGE = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(2) LOG_DIR=$(STACK)/logs \
+	DMAP_STACK_RESULTS=$(STACK)/results DMAP_STACK_REPORTS=$(STACK)/reports DMAP_VIEWS=$(VIEWS)
+stack: $(STACK)/results/6_final.gds
+$(STACK)/results/2_floorplan.odb: build/stack/results/1_synth.v $(VIEWS)/dmap.lef flow/stack_floorplan.tcl
+	$(call STACK_STAGE,2_floorplan,stack_floorplan.tcl)
+$(STACK)/results/6_final.odb: $(STACK)/results/2_floorplan.odb flow/stack_route.tcl
+	$(call STACK_STAGE,6_final,stack_route.tcl)
+$(STACK)/results/6_final.gds: $(STACK)/results/6_final.odb $(RESULTS)/6_final.gds
+	mkdir -p $(STACK)/logs
+	$(ORFS) do-gds DESIGN_NAME=dmap_stack RESULTS_DIR=$(STACK)/results LOG_DIR=$(STACK)/logs \
+		OBJECTS_DIR=$(STACK)/objects ADDITIONAL_LEFS=$(VIEWS)/dmap.lef GDS_FILES=$(RESULTS)/6_final.gds
+	test -s $@
+check-stack-flat: $(STACK)/results/6_final.odb views
+	scripts/stack_flat_timing.sh $(RESULTS)/6_final.v $(VIEWS)/dmap.spef
+
+# scan shift simulation of the final netlist through every chain
+scan-shift: $(RESULTS)/6_final.odb
+	tests/scan/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.rpt
+
+# sign-off of both levels, then the own checks of the targets that it does not measure
+signoff: gds views stack stack-synth
+	signoff run signoff/dmap.toml
+	signoff run signoff/dmap_stack.toml
+	$(MAKE) check-targets CHECK_DB=$(RESULTS)/6_final.odb
+	$(MAKE) check-views scan-shift check-stack-flat
 
 # stack netlist with the three blocks as black boxes
 stack-synth: build/stack/results/1_synth.v

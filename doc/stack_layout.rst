@@ -1,0 +1,296 @@
+Block views and stack layout
+============================
+
+Three ``dmap`` blocks abut north to south in ``dmap_stack``, with instance 0 at the north
+and no channel between them. The stack has no cells of its own. Each block enters it as
+a hard macro through the views that the block hands off: an abstract LEF, a Liberty
+timing model at each corner and its GDS. The stack's ports sit on the pins of the
+instances, the AHB-Lite nets cross the seams by abutment, and the supplies join where the
+blocks' M9 straps meet. This guide says how you build the views and the stack, how you
+check them, and what has been run so far.
+
+Block views
+-----------
+
+``flow/views.tcl`` writes the views from the block's routed database, in one OpenROAD
+session for each step. The step ``abstract`` writes the LEF and the SPEF. The steps
+``slow``, ``typical`` and ``fast`` each load that corner's libraries alone and write one
+Liberty model. With several corners loaded, ``write_timing_model`` gives every view the
+slow corner's clock to output, so never merge these sessions.
+
+.. table:: Views in ``build/views``
+
+   ===========  ==========================================================  =========
+   File         Contents                                                    Step
+   ===========  ==========================================================  =========
+   dmap.lef     size, 623 signal pins, VDD and VSS on M9, obstructions      abstract
+   dmap.spef    parasitics of the block, one set for all corners            abstract
+   dmap_ss.lib  Liberty model from ``SLOW_LIB_FILES`` (SS, 0.63 V, 100 C)   slow
+   dmap_tt.lib  Liberty model from ``TC_NLDM_LIB_FILES`` (TT)               typical
+   dmap_ff.lib  Liberty model from ``FAST_LIB_FILES`` (FF)                  fast
+   ===========  ==========================================================  =========
+
+The SPEF is extracted with the platform's ``rcx_patterns.rules`` when the database has a
+detailed route. The kit has one RC corner, so the three models share it. A database with
+only a global route gets parasitics estimated from its guides, and the session says so.
+The ``fakeram7_256x256`` macros have a typical view alone, so they enter all three models
+with that view.
+
+The models are written from ``constraints/dmap_views.sdc``, which reads the functional
+constraints without their ``set_driving_cell``. The timing model would otherwise count
+the BUFx2 driver into every arc, the clock pins included. Without it the slow model's
+least ``clk_core`` insertion fell from 339 to 279 ps. The stack puts its own driver at
+each of its ports. While a model is written, port delays, loads and derates are set
+aside, so the arcs hold no derate and no clock uncertainty, and the user of the view
+applies both.
+
+Each model has these arcs:
+
+- setup and hold at every timed input, against the clock that captures it
+- clock to output at every registered output, as a table over the output load
+- a combinational arc for every pass-through, and for the outputs that an input gates
+  directly (``det_sop`` to ``det_ready``, ``rst_core_n`` to ``det_ready``, ``pil_ready``
+  and ``llr_valid``, ``rst_fab_n`` to ``ahb_hreadyout`` and ``ahb_hresp``)
+- the minimum and maximum insertion of ``clk_core`` and ``clk_fab``
+
+Note that a delay arc holds one table, taken from the latest path. Where the block's
+earliest path is faster, the view is optimistic for hold at that output.
+
+Abstract
+^^^^^^^^
+
+The ``abstract`` step stops before it writes the LEF if a signal pin does not reach the
+die edge, if a signal pin is on M8 or M9, or if VDD or VSS has no M9 strap from the
+south edge to the north edge.
+
+.. table:: Signal pins of ``dmap.lef``
+
+   ======  =====  ====
+   Edge    Layer  Pins
+   ======  =====  ====
+   west    M6     147
+   east    M6     164
+   north   M7     121
+   north   M5     35
+   south   M7     121
+   south   M5     35
+   ======  =====  ====
+
+Every north and south pin is a 32 by 70 nm box that ends exactly on the edge, and each
+north pin lies at the x of the south pin that it meets in the block above, so the pins of
+two abutted blocks touch. VDD and VSS each have six M9 straps, 1.6 um wide, across the
+full height. The obstructions cover the grid and wires on M1 to M9 and the cells' implant
+layers, and none reaches past the outline. The M9 straps appear both as pins and as
+obstructions.
+
+Checking the views
+^^^^^^^^^^^^^^^^^^
+
+``scripts/check_views.sh DATABASE SPEF`` compares every interface arc of each model
+with the block's own timing at that corner, on the same database and SPEF. It times the
+block in one session and the model, inside a top of its own, in another, under the same
+conditions: propagated clocks, no derate, no uncertainty, 5 fF on each output and zero
+delay at each pin.
+
+.. table:: Arcs that the check compares
+
+   ==============  ==============================================  ======
+   Kind            Value                                           Side
+   ==============  ==============================================  ======
+   setup           setup time at an input, per input edge          late
+   hold            hold time at an input, per input edge           early
+   output_late     latest clock to output, per output edge         late
+   output_early    earliest clock to output, per output edge       early
+   through_late    longest input to output delay                   late
+   through_early   shortest input to output delay                  early
+   ==============  ==============================================  ======
+
+An arc passes when the model is within 3% or 10 ps of the block, whichever is larger, and
+fails when only one side has it. Paths from ``rst_core_n`` are skipped, because the block
+bounds them by ``set_max_delay`` and the stack's constraints repeat that bound. Each
+corner prints one verdict for the late side and one for the early side, and the script
+fails if any verdict fails. Every arc is listed in
+``build/checks/views/compare_CORNER.txt``. ``CHECK_CORNERS`` limits the corners, and
+``CHECK_VIEW`` names a single Liberty file to check in place of the built one.
+
+Stack layout
+------------
+
+``flow/stack_floorplan.tcl`` reads the abstract and the netlist that
+``flow/stack_synth.tcl`` writes, and derives the outline from the block's size.
+
+.. table:: Stack outline
+
+   =========  ========================  ===========
+   Item       Position                  Orientation
+   =========  ========================  ===========
+   die        134.298 x 1314.630 um     --
+   u_dmap_0   x = 0, y = 876.42 um      R0
+   u_dmap_1   x = 0, y = 438.21 um      R0
+   u_dmap_2   x = 0, y = 0              R0
+   =========  ========================  ===========
+
+The core is the die, and its rows stay empty under the blocks. Each of the 1,245 stack
+ports is placed on the pin of the instance that its net reaches, with the same layer and
+box. The west and east ports of each instance therefore keep the block's positions,
+``ahb_*`` and ``ahbn_*`` sit on instance 0's north pins and ``ahbs_*`` on instance 2's
+south pins. The stage stops if a port would lie inside the die, or if one of the 312
+nets between two blocks does not join two pins of one layer and one x that meet at a
+seam.
+
+VDD and VSS are special nets on every block's supply pins. Over each full-height M9
+strap of the block the stage draws one strap of the same width through all three blocks,
+with a stack pin of the same box, so each supply has six pins that span the stack.
+
+``flow/stack_route.tcl`` runs the global and the detailed router on the floorplan. The
+router finds every connection made by the pins themselves. It routes 1,245 nets with
+0 um of wire, adds 0 vias and reports 0 violations, and the stage prints how many nets
+got wire (none). Its DRT-0422 warnings say that the centres of the west and east port
+pins lie off the M6 tracks, which matters only to a router that has to reach them. The
+stage then checks that every VDD and VSS shape is connected and that every supply pin of
+the blocks is on its net, and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``.
+No fill is inserted, because the stack has no cells and no free area.
+
+The GDS is ORFS's ``do-gds`` merge with the stack's results folder, the abstract as the
+only added LEF and the block's ``6_final.gds`` as the only stream file. The block's
+stream already holds the standard cells, and the ``fakeram7_256x256`` cells stay empty,
+as the platform allows.
+
+Flat timing
+-----------
+
+``scripts/stack_flat_timing.sh NETLIST SPEF`` times the stack in OpenSTA twice at each
+of the slow and fast corners. The flat run reads the block's final netlist once for all
+three instances and its SPEF into each instance by ``-path``. The views run reads the
+Liberty models. Both read ``constraints/dmap_stack_func.sdc`` with propagated clocks,
+and the flat run adds each block's own crossing bounds (``dmap_crossings.sdc``, read in
+each instance). The script reports the worst setup and hold slack at each group of
+ports, through the seam nets, through the seam nets into a block, and over all paths. It
+fails on a negative flat slack or on a run that stops.
+
+Commands
+--------
+
+Type these from the repository root once the block's ``6_final`` files exist::
+
+   make views
+   make check-views
+   make stack
+   make check-stack-flat
+
+On the global-route database ``make views`` took about a minute for the abstract and
+SPEF and 3 minutes for each model, and ``make check-views`` about 8 minutes a corner.
+The stack took about a minute to the GDS, and flat timing about 7 minutes and 3.4 GB a
+corner.
+
+Results
+-------
+
+.. note::
+
+   The block's detailed route had not finished when these figures were taken. They come
+   from the globally routed database ``5_1_grt.odb`` with parasitics estimated from the
+   global route, and from a block GDS streamed from that database, which has no signal
+   wires. All of them are estimates and rest on the typical-only SRAM view.
+
+.. table:: Views against the block
+
+   ======  ===============  =================  ================  ================
+   Corner  Setup and hold,  Late delays,       Early delays,     Early delays,
+           worst            worst              arcs outside      worst
+   ======  ===============  =================  ================  ================
+   SS      0.0 ps           2.5 ps             404 of 994        111.7 ps
+   TT      0.0 ps           2.1 ps             329 of 994        78.9 ps
+   FF      0.0 ps           2.2 ps             19 of 994         61.3 ps
+   ======  ===============  =================  ================  ================
+
+Every setup and hold time of the models equals the block's to 0.1 ps, and the latest
+clock to output and the longest pass-through are within 2.5 ps, so the late side passes
+at every corner. The early side fails. On every output the model gives the earliest path
+the latest path's delay, which at SS puts it 18 ps late on average. The largest misses
+are ``det_ready`` and ``pil_ready`` (about 100 ps at SS), where a short path from
+``det_sop`` or the reset synchronizer meets a long one, and ``rst_fab_n`` to
+``ahb_hreadyout`` and ``ahb_hresp`` (up to 24 ps). At FF the smaller delays bring all but
+19 arcs inside 10 ps. Hold at the receivers of these outputs must therefore be judged by
+flat timing.
+
+The check was seen to fail on a bad input. In a copy of ``dmap_ss.lib`` whose setup time
+of ``det_valid`` (rise) was raised by hand from -35.1 to 4.9 ps, the late side failed on
+exactly that arc, by +40.0 ps.
+
+The stack was built from the views of the same database. The floorplan checks passed,
+the router added nothing, ``check_power_grid`` found every VDD and VSS shape connected,
+and the merged GDS has the three blocks under the top cell ``dmap_stack`` with no
+orphan or missing cell. The sign-off's layout checks were run on it:
+
+.. table:: Sign-off layout checks of the stack
+
+   =========  ======  ===========================================================
+   Check      Result  Items
+   =========  ======  ===========================================================
+   placement  pass    3 instances placed inside the die, no standard cell
+   macros     pass    inside, on grid, no overlap, supplies, LEF, Liberty, RTL
+   grid       pass    VDD and VSS fed and in one piece
+   routing    error   0 of 1,557 signal nets open, 0 shorts, nothing outside the
+                      die or above M7, but ``rules`` stops on a layout with no
+                      routed net
+   antenna    n/a     the kit has no antenna rules
+   =========  ======  ===========================================================
+
+The sign-off's timing stops for the same reason, since its extraction finds no routed
+net. Until it can time a stack that is joined by abutment alone, the views run of the
+flat timing script gives the stack's Liberty-based timing. The kit's DRC deck was not
+run on the stack. On a flattened 10 um window around one seam it had not finished after
+30 minutes on two threads, and it was stopped.
+
+Flat timing was run on three copies of the global-route netlist with its estimated
+SPEF, in mode ``func``. The flat run at FF was made before the blocks' crossing bounds
+were added to the script, so its figure over all paths holds crossing paths and is left
+out. A later run with ``seams_inside`` was stopped to spare memory for the block's
+route, so that figure is missing too.
+
+.. table:: Worst slack of the stack in ps, flat netlist against Liberty views
+
+   ======  ==================  =======  =======  =======  =======
+   Check   Paths               SS flat  SS view  FF flat  FF view
+   ======  ==================  =======  =======  =======  =======
+   setup   detector ports      -8.0     -144.7   51.8     37.4
+   setup   pilot ports         13.9     -274.4   178.5    -12.9
+   setup   LLR ports           -35.8    -152.6   192.4    105.7
+   setup   north to south      -869.2   -858.7   -650.3   -644.8
+   setup   bus resets          -647.6   -655.9   -364.6   -371.4
+   hold    detector ports      3.5      -281.3   -3.8     -185.2
+   hold    pilot ports         4.7      -275.3   -9.2     -187.9
+   hold    LLR ports           8.7      -271.9   -4.3     -185.1
+   hold    north ports         24.2     -124.1   10.2     -87.6
+   hold    through the seams   523.0    105.9    413.7    91.1
+   hold    all paths           3.5      -281.3   --       -187.9
+   ======  ==================  =======  =======  =======  =======
+
+Three findings follow from the table.
+
+- With the views, every west and east port misses by about the blocks' clock insertion
+  (SS hold -281 ps at the detector ports, where the flat netlist has +3.5 ps). The
+  constraints count the port budgets from the mean arrival at the registers. A netlist
+  of views has no registers, so the budgets count from the stack's clock pins, while
+  the views' hold and clock to output include the ``clk_core`` insertion of 279 to
+  391 ps at SS.
+- The request crosses all three blocks from the north pins to the south pins, at about
+  250 to 340 ps a block, between a 1.1 ns input budget and a 1.075 ns output budget. That
+  misses by 869 ps at SS in both runs, and it is the whole worst setup path through the
+  seams.
+- ``rst_fab_n`` of instance 2 reaches ``ahbn_hresp[1]`` through its own ``ahb_hresp``
+  gate and two pass-throughs. Between the 1.1 ns budgets at both ends that misses by
+  656 ps at SS (views run).
+
+The script fails on this database, as the flat slack is negative.
+
+What was not run
+^^^^^^^^^^^^^^^^
+
+- Nothing here has run on the routed block. The views, the stack and both checks must be
+  rebuilt from ``6_final.odb`` with extracted parasitics.
+- The nets ``scan_en_leaf_*`` and ``scan_en_branch_*`` of the global-route database share
+  their names with buffers, so the SPEF reader could not annotate them. The final
+  database renames them.
+- DRC and LVS of the stack GDS are left to the sign-off.
