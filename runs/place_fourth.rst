@@ -55,3 +55,19 @@ The 5% bar (-45 ps) is still missed, so the trial netlist is not closed. The pas
 cannot show its routed delay at placement, where every net takes the average RC; at global
 route with the resistance-aware layer assignment the same placement gave 321 ps
 (``runs/route_first.rst``).
+
+A trial of the next round
+-------------------------
+
+Five more changes were tried on a copy of this RTL and placed once (12 threads), but not
+landed: a register for each LLR unit's result inside the deparser (one more cycle, drain
+latency 3,948), the saved-state read for ``preload_boundary`` one stage earlier, kept
+copies of ``slot_select`` for each dimension (synthesis had merged them into one flop),
+a reset copy for each tone-buffer slot, and a one-hot bank decode in the tone buffer.
+The bench passed bit-exact. The five targeted paths left the list, and the TNS went from
+-25.4 to -23.8 ns, but two other paths got worse: the frame registers to LLR unit 3's
+sample register (-162.9 ps, about 320 ps of wire) and the packer's fill count to its
+boundary count (-117.5 ps, 220 endpoints). The worst slack outside the pass-through
+went from -134.5 to -162.9 ps, so the round was not taken. Each fix moved a long wire
+rather than removing it: the units of the readout are spread over most of the core's
+437 um height, and the next step is to bound where they are placed.
