@@ -65,4 +65,4 @@ export DMAP_REPAIR_INPUT ?= 4_1_scan.odb
 export DMAP_SHIFT_INPUT ?= 4_2_cts_repair.odb
 
 # detailed route
-export DMAP_ROUTE_ITERATIONS = 64
+export DMAP_ROUTE_ITERATIONS = 12

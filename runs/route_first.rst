@@ -53,5 +53,24 @@ on; the two effects were not separated.
 Detailed route
 --------------
 
-Detailed route took 40 GB of memory on 8 threads. Its first pass ended with 31,983
-violations after 40 minutes, and the first optimization pass took about as long again.
+Detailed route took 40 GB of memory on 8 threads. The violations after each pass:
+
+.. table:: Detailed route of the first layout
+
+   =========================  ===========  ==========
+   Pass                       Violations   Time
+   =========================  ===========  ==========
+   0 (first)                  31,983       46 min
+   1                          4,643        51 min
+   2                          3,441        30 min
+   3                          78           about 15 min
+   4 and 5                    10           a few minutes each
+   6 to 22                    6            about a minute each
+   =========================  ===========  ==========
+
+Six violations were left from the sixth pass on, and the 17 passes after it changed
+nothing. At the end of the session the router was on its 23rd of 64 passes with no
+database written, so it was stopped: the first layout has no routed database, GDS or
+sign-off run. The flow now stops the router after 12 passes (``DMAP_ROUTE_ITERATIONS``),
+so that the last few violations are fixed by an ECO on the written database instead.
+The memory it needs means that nothing else large can run beside it.
