@@ -4,7 +4,9 @@ source $::env(DMAP_ROOT)/flow/load.tcl
 load_stage $results/5_2_route.odb
 set block [ord::get_db_block]
 
-# Collect the nets at the router's last markers, and the signal nets of each instance named there.
+# Collect the nets that the router's last markers name. An instance's signal nets are taken only for a marker that
+# names no net: a marker between a macro's pin and a wire names both, and the macro's hundreds of nets would otherwise
+# all be rerouted for one wire.
 proc marker_nets {report} {
   set block [ord::get_db_block]
   set nets {}
@@ -17,24 +19,32 @@ proc marker_nets {report} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    foreach source $sources {
+    set named {}
+    set insts {}
+    # split on blanks, since a Tcl list would drop the escapes that the database keeps in bus names
+    foreach source [regexp -all -inline {\S+} $sources] {
       regexp {^(?:[a-z]+:)?(.*)$} $source -> name
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+        lappend named $net
         continue
       }
       set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
+      if {$inst ne "NULL"} {
+        lappend insts $inst
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets $net
+    }
+    if {[llength $named] == 0} {
+      foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend named $net
+          }
         }
       }
     }
+    lappend nets {*}$named
   }
   close $channel
   puts "route_eco: $markers markers in $report"
