@@ -113,8 +113,48 @@ routed clean in two passes. ``flow/route.tcl`` now takes the rule off before det
 route. The rule still takes the nets to M7 at global route, and the router draws wires of
 default width along the same guides. The global-route estimate of 285.7 ps, which
 takes the resistance of a default wire, then stands for the pass-through until an
-extracted route gives its figure. Neither the router nor the extraction has yet run on
+extracted route gives its figure. At the time neither the router nor the extraction had run on
 the layout with that change.
+
+Detailed route without the rule
+-------------------------------
+
+The globally routed database (``5_1_grt.odb``, unchanged) was routed again with the rule
+taken off, on 8 threads, in 3 hours 0 minutes (12 minutes of pin access), with a peak of
+43.9 GB. The router's passes:
+
+.. table:: Detailed route of the second layout, violations after each pass
+
+   =======  ==========  =======
+   Pass     Violations  Minutes
+   =======  ==========  =======
+   0        28,521      48
+   1        3,682       60
+   2        2,421       38
+   3        31          16
+   4 to 11  7 to 6      2 to 3
+   =======  ==========  =======
+
+The first pass left 28,521 markers against 64,984 with the rule. The six markers left are
+``Metal Spacing`` on M4, one at each of six macros (``u_bank_a1`` to ``a3`` and ``b1`` to
+``b3``), between the macro's first read-data pin and the wire on it
+(``bank_read_data[0]``, ``[256]``, ``[512]``, ``[768]``, ``[1024]`` and ``[1280]``), each
+24 nm wide at the macro's edge. ``check_antennas`` found no violation.
+
+The route repair stage (``5_3_route_eco``) was started with the six markers and stopped:
+its script took every net of each instance that a marker names, so it would have rerouted
+3,138 nets, all pins of the six macros. It was run again with ``DMAP_ROUTE_REPAIR=0``,
+which passes the routed database on with its markers. The script now splits the marker
+report on blanks (a Tcl list dropped the escapes that the database keeps in bus names,
+so no net was found) and takes an instance's nets only for a marker that names no net.
+Read on ``5_2_route.odb`` it now collects the six nets. The repair has not been run
+since. Fill and the GDS (``6_final``) took 3 minutes.
+
+.. image:: route_second_layout.png
+   :alt: routed dmap block, metal M2 to M7 of the GDS, the two macro columns dark at the sides
+
+The picture is the GDS with M2 to M7 drawn (``flow/layout_image.py`` with the layer list
+``20,30,40,50,60,70``), 400 pixels wide.
 
 Sign-off checks on the global-route netlist
 -------------------------------------------
