@@ -142,12 +142,24 @@ VDD and VSS are special nets on every block's supply pins. Over each full-height
 strap of the block the stage draws one strap of the same width through all three blocks,
 with a stack pin of the same box, so each supply has six pins that span the stack.
 
-``flow/stack_route.tcl`` runs the global and the detailed router on the floorplan. The
-router finds every connection made by the pins themselves. It routes 1,245 nets with
-0 um of wire, adds 0 vias and reports 0 violations, and the stage prints how many nets
-got wire (none). Its DRT-0422 warnings say that the centres of the west and east port
-pins lie off the M6 tracks, which matters only to a router that has to reach them. The
-stage then checks that every VDD and VSS shape is connected and that every supply pin of
+``flow/stack_route.tcl`` checks that every signal net's terminals touch: each stack port
+sits on its instance pin and each seam net on two abutting pins, so no net needs a wire.
+The stage stops and names the nets whose terminals lie apart. On the blocks' final views it
+checked 1,557 signal nets and found none apart. With the middle instance moved 0.54 um
+east (a planted fault in a scratch session) it found 623 nets apart and stopped.
+
+Up to the views of a global route, the stage ran the global and the detailed router
+instead, which routed 1,245 nets with 0 um of wire, added 0 vias and reported 0
+violations. On the views of the routed block the detailed router stops in pin access
+(``DRT-0073``, no access point for ``clk_fab`` of instances 0 and 1): the block's own
+route put an M6 jog on ``clk_fab`` under the pin, and the abstract writes it as an
+obstruction that covers all but 16 nm of the pin. Without pin access
+(``-no_pin_access``) it stops on guides that reach no pin (``DRT-0218``). A router at
+the chip that has to reach ``clk_fab`` would meet the same obstruction, so this is a
+fault of the hand-off LEF, open until the block keeps its pins clear or the abstract
+leaves a pin's own net out of its obstructions.
+
+The stage then checks that every VDD and VSS shape is connected and that every supply pin of
 the blocks is on its net, and writes ``6_final.odb``, ``6_final.def`` and ``6_final.v``.
 No fill is inserted, because the stack has no cells and no free area.
 

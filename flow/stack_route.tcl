@@ -13,21 +13,53 @@ read_db $results/2_floorplan.odb
 set block [ord::get_db_block]
 check_placement -verbose
 
-# route what the abutment leaves open
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $reports/5_1_grt_congestion.rpt
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
-
-# Every port sits on its instance pin and every seam net on two abutting pins, so no net should need a wire.
-set wired {}
+# Every port sits on its instance pin and every seam net on two abutting pins, so no net needs a wire. Check that each
+# signal net's terminals touch one another, instead of routing: the routed block's abstract covers clk_fab with that
+# net's own M6 jog inside the block, so the detailed router finds no access point there (DRT-0073), although no wire
+# has to reach it.
+proc terminal_boxes {net} {
+  set boxes {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+proc boxes_touch {a b} {
+  lassign $a - ax0 ay0 ax1 ay1
+  lassign $b - bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+set checked 0
+set apart {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend wired [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set boxes [terminal_boxes $net]
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  incr checked
+  # every terminal must touch the first one (ports and seams have two terminals)
+  set first [lindex $boxes 0]
+  foreach other [lrange $boxes 1 end] {
+    if {![boxes_touch $first $other]} {
+      lappend apart "[$net getName] ([lindex $first 0] and [lindex $other 0])"
+      break
+    }
   }
 }
-puts "stack: [llength $wired] signal nets got wires from the router"
-if {[llength $wired]} {
-  puts "stack: first wired nets: [lrange $wired 0 9]"
+puts "stack: $checked signal nets checked, [llength $apart] with terminals apart"
+if {[llength $apart]} {
+  error "stack: nets whose terminals do not touch: [lrange $apart 0 9]"
 }
 
 # check the supplies, with the slow view for the units

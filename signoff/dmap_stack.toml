@@ -45,3 +45,16 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm
 [[corner]]
 name = "FF"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
+
+# Each block synchronizes its own core reset; the block's own sign-off checks that chain, which is inside the macro here.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n_0", "rst_core_n_1", "rst_core_n_2"]
+to = ["u_dmap_0.rst_core_n", "u_dmap_1.rst_core_n", "u_dmap_2.rst_core_n"]
+reason = "asynchronous core reset of each block, taken into that block's own reset synchronizer (the block's crossings check covers it)"
+
+# The slot shift ties each block's south select of slot 2 low inside the block.
+[[crossing]]
+scheme = "static"
+from = ["u_dmap_0.ahbs_hsel[2]", "u_dmap_1.ahbs_hsel[2]", "u_dmap_2.ahbs_hsel[2]"]
+reason = "tied low inside each block: the south edge's slot 2 has no source after the slot shift"
