@@ -91,12 +91,8 @@ if {$spef ne ""} {
   puts "clock_tree: parasitics from $spef"
 
   # Stop on a driver that the SPEF leaves out, because the timer would take its net as an ideal wire.
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "clock_tree: cannot read the parasitic annotation report: $annotation"
-  }
+  source $::env(DMAP_ROOT)/scripts/annotation.tcl
+  lassign [spef_gaps clock_tree] bare partial
   if {$bare || $partial} {
     error "clock_tree: $spef leaves $bare drivers unannotated and $partial partly annotated"
   }

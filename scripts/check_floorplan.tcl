@@ -85,15 +85,29 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# routing levels of a routed net's wires, vias left out (dbWire has no list of shapes in Tcl)
+proc wire_levels {wire} {
+  set levels {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set piece [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      if {![[odb::dbWirePathShape_shape_get $piece] isVia]} {
+        lappend levels [[odb::dbWirePathShape_layer_get $piece] getRoutingLevel]
+      }
+    }
+  }
+  return [lsort -unique -integer $levels]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-      lappend problems "net [$net getName] routed on [[$shape getTechLayer] getName]"
-      break
-    }
+  set highest [lindex [wire_levels [$net getWire]] end]
+  if {$highest ne "" && $highest > $top_signal} {
+    lappend problems "net [$net getName] routed on routing level $highest"
   }
 }
 verdict routing_layers $problems "(signals on M2 to M7)"

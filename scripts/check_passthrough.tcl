@@ -47,12 +47,8 @@ if {$spef ne ""} {
   puts "passthrough: parasitics from $spef"
 
   # Stop on a driver that the SPEF leaves out, because the timer would take its net as an ideal wire.
-  sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare] || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    error "passthrough: cannot read the parasitic annotation report: $annotation"
-  }
+  source $::env(DMAP_ROOT)/scripts/annotation.tcl
+  lassign [spef_gaps passthrough] bare partial
   if {$bare || $partial} {
     error "passthrough: $spef leaves $bare drivers unannotated and $partial partly annotated"
   }
