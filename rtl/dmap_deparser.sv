@@ -259,7 +259,7 @@ module dmap_deparser
   logic [1:0]      slot_cycle;
   logic            slot_frame_done;
   logic [3:0][4:0] slot_select;
-  logic [2:0]      slot_dims;
+  logic            slot_two;      // two dimensions a cycle, else four
   logic [2:0]      slot_bits;
   logic [5:0]      slot_llrs;
   logic            slot_entry_end;
@@ -374,7 +374,7 @@ module dmap_deparser
       slot_buffer <= continue_frame ? slot_buffer : emit_pointer;
       slot_cycle <= next_cycle;
       slot_frame_done <= next_frame_done;
-      slot_dims <= next_dims;
+      slot_two <= next_dims == 3'd2;
       slot_bits <= next_bits;
       slot_llrs <= next_llrs;
       slot_entry_end <= next_tag.entry_last && next_frame_done;
@@ -439,7 +439,7 @@ module dmap_deparser
       .reset        (reset),
       .scan_en      (scan_en),
       .advance      (run_unit),
-      .valid        (slot_valid && (3'(d) < slot_dims)),
+      .valid        (slot_valid && (3'(d) < (slot_two ? 3'd2 : 3'd4))),
       .sample       (sample),
       .weight       (weight),
       .bits_per_dim (slot_bits),
