@@ -277,11 +277,21 @@ SPEF written by ``estimate_parasitics -spef_file`` for ``4_1_cts.odb`` gave::
 
    Error: check_passthrough.tcl, 67 passthrough: build/scratch/estimate_slow.spef leaves 141 drivers unannotated and 510 partly annotated
 
+The SPEF that ``signoff`` extracts from the routed block leaves 142 drivers without
+parasitics: the 34 unread pass-through inputs and the outputs of the tree's dummy clock
+loads, none of which reaches a load. ``scripts/annotation.tcl`` leaves such drivers out
+of the count and stops on any other. With the 32 nets of ``ahb_hwdata`` cut out of that
+SPEF::
+
+   passthrough: 142 unannotated drivers reach no load and are not counted
+   Error: check_passthrough.tcl, 63 passthrough: build/scratch/SS_cut.spef leaves 32 drivers unannotated and 0 partly annotated
+
 What is not checked
 -------------------
 
-No extracted SPEF exists yet, so the timing figures above rest on placement estimates,
-and the scripts have not yet read a SPEF from ``signoff``. No database meets the
-pass-through limit, so ``passthrough_delay`` has been seen to fail but not to pass. The
+The timing scripts have read the SPEF that ``signoff`` extracted from the routed second
+layout (``runs/route_second.rst``); figures from earlier databases rest on placement
+estimates. No database meets the pass-through limit, so ``passthrough_delay`` has been
+seen to fail but not to pass, and the slow corner's insertion and skew likewise. The
 ``utilization`` rule compares the database with the settings file, so a floorplan sized
 for another ``DMAP_UTILIZATION`` with the setting changed to match would pass it.

@@ -7,7 +7,7 @@ uncertainty. WNS and TNS are setup in mode ``func``. Hold is the worst hold slac
 ideal clocks, before any hold repair. Overflow is that of global placement. The
 ``route_first`` and ``route_second`` rows are the exception: their figures are at global
 route, with propagated clocks and global-route parasitics, and hold after repair. ``place_fourth`` and
-``place_fence`` ran on 4 threads. No run has finished detailed routing yet, so no DRC count exists. Area is the standard-cell area at the stage
+``place_fence`` ran on 4 threads. The row ``route_second, routed`` gives ``signoff``'s figures at SS on the routed block (extracted parasitics; hold at SS) and the router's markers as DRC. Area is the standard-cell area at the stage
 reached, without taps and macros. The netlists are listed in ``synth_first.rst``.
 
 .. table:: Runs
@@ -26,6 +26,7 @@ reached, without taps and macros. The netlists are listed in ``synth_first.rst``
    place_fourth, netlist 7   detailed placement  -208.0    -25,423     -9.6     0.099     --   --
    place_fence C, netlist 7  detailed placement  -274.6    -38,548     -10.4    0.099     --   --
    route_second, netlist 7   global route        -35.7     -924        1.6      0.099     --   --
+   route_second, routed      GDS                 -130.2    -16,890     -0.7     --        6    --
    ========================  ==================  ========  ==========  =======  ========  ===  ========
 
 The records:
@@ -45,7 +46,9 @@ The records:
 - ``place_fence.rst``: three fences for the readout during global placement on the seventh
   netlist, none taken, with the picture ``place_fence.png``.
 - ``route_second.rst``: the second layout, of the seventh netlist, with the pass-through
-  on a double-width rule, through global route into detailed route.
+  on a double-width rule through global route, its detailed route without the rule, the
+  GDS, the full ``signoff`` run and the own checks, with its picture
+  ``route_second_layout.png``.
 - ``cts_first.rst``: seven clock tree variants on the sixth netlist's placement.
 - ``route_first.rst``: the first layout of the sixth netlist through clock trees, scan
   chains, repair and global route into detailed route.

@@ -190,3 +190,53 @@ synthesized netlist) passes. Keeping register names and duplicates in synthesis
 (a ``keep`` attribute on every register ahead of the optimizations) is the next step, not yet tried, and it
 needs a new netlist and layout. The merged ``slot_select`` copies also undo a fanout
 split that the RTL made for timing.
+
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run signoff/dmap.toml --record`` ran on ``6_final`` on 8 cores, in full. The
+checks that fail, from its log::
+
+   FAIL  rtl          5 of 6 items passed, 1686 s
+           fail registers: 3658 of 16730 registers' next states differ from the RTL: u_readout.u_deparser.slot_dims[0], ...
+   FAIL  electrical   1 of 13 items passed, 1758 s
+           fail slew/func/SS: 8489 pins over; worst u_readout/u_deparser/flush_cwlen[9]$_DFFE_PP_/SE 1.611 ns (at most 0.227)
+           fail capacitance/func/SS: 1 pins over; worst u_readout/u_deparser/_58945_/Y 29.78 fF (at most 23.04)
+   FAIL  slack        35 of 45 items passed, 1763 s
+           fail setup/func/SS: -0.13021 ns (at least 0), u_readout/u_tone_buffer/beat[6]$_DFFE_PP_/QN to u_readout/u_tone_buffer/bank_write_data[909]$_DFFE_PP_/D; 1009 of 34242 endpoints miss, by 16.89 ns in all
+           fail output_setup/func/SS: -0.0929 ns (at least 0), ahb_haddr[2] to ahbs_haddr[2]; 115 of 328 endpoints miss, by 4.673 ns in all
+           fail hold/func/FF: -0.01907 ns (at least 0), u_input/rot_phase[7]$_DFFE_PP_/QN to g_lane[1].u_derotator/phase_1[7]$_DFF_P_/D; 39 of 34229 endpoints miss, by 0.1566 ns in all
+   FAIL  clocks       14 of 16 items passed, 2978 s
+           fail slew/func/TT: 96.93 ps (at most 60), g_lane[1].u_derotator/q_low_sine[3]$_DFF_P_/CLK; 43 of 16061 pins over
+
+The other slack items that fail are output setup at TT (-45.8 ps) and FF (-19.1 ps),
+and hold at SS (-0.7 ps, 1 endpoint), TT (-10.4 ps, 3) and FF in both modes. The ``rtl``
+figures are those of the global-route netlist above, since detailed route does not change
+the netlist. LVS traced the GDS's metal and vias to the cells' pins (the kit has no LVS
+deck), and DRC ran on 124 of the die's 616 windows. Static IR drop with the supplies on the
+M9 pins was 1.10% on VDD and 1.00% on VSS.
+
+The worst setup path launches from the tone buffer's ``beat[6]`` through ten cells
+(0.91 ns) to a write-data register of slot 3. The launch clock arrives at 447 ps through
+the register tree, the capture clock at 387 ps through slot 3's clock gate, so 60 ps of
+the miss is skew between the two branches. The worst slew is on the scan-enable tree:
+the worst pin's leaf buffer (a BUFx4) drives 32 scan-enable pins, and its branch buffer
+(also a BUFx4) drives 32 such leaf buffers. The other leaves were not inspected. No
+repair has run on the routed database.
+
+Own checks on the routed block, with the SPEF that ``signoff`` extracted
+(``make check-targets``)::
+
+   FAIL passthrough_delay: 114 problems, first: ahb_haddr[2] to ahbs_haddr[2] takes 342.9 ps; ahb_haddr[10] to ahbs_haddr[10] takes 342.2 ps; ...
+   FAIL clk_core_insertion_slow: 1 problems, first: late insertion 495.1 ps at u_readout/u_tone_buffer/bank_write_data[675]$_DFFE_PP_/CLK
+   FAIL clk_core_skew_slow: 1 problems, first: skew 94.6 ps between g_lane[1].u_derotator/q_high_sine[1]$_DFF_P_/CLK (367.5 ps) and u_readout/u_tone_buffer/bank_write_data[675]$_DFFE_PP_/CLK (462.0 ps)
+   PASS clk_core_insertion_fast (late 298.0 ps, limit 350 ps)
+   PASS clk_core_skew_fast (63.3 ps, limit 80 ps)
+   PASS slvt_share (24.47% of 140147 cells, limit 32%; 20.80% of their area)
+   PASS pin_sides (623 ports, 156 matched north-south pairs) (from check_floorplan.tcl)
+   PASS pin_order_ports, pin_order_sides, pin_order_places, slot_shift, passthrough_arcs
+
+The pass-through is slower than the 285.7 ps that global route estimated, because
+detailed route draws the nets at default width on the guides that the wide rule won.
+The scan shift simulation of the routed netlist passed on all eight chains
+(``tests/scan/run_scan_shift.sh``).

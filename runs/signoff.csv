@@ -1,0 +1,19 @@
+name,figure,value
+dmap,bench_cycles,19803
+dmap,bench_drain_latency,3947
+dmap,bench_symbol_cycles,3920
+dmap,bench_traffic_end_ns,17646
+dmap,bench_traffic_start_ns,77
+dmap,cell_area_um2,17694.3
+dmap,core_area_um2,57843.8
+dmap,die_area_um2,59078
+dmap,excepted_endpoints,6662
+dmap,exceptions,12
+dmap,hold_slack_ns,-0.01907
+dmap,max_delays_ns,0.892857
+dmap,period_ns,0.892857
+dmap,power_mw,87.4263
+dmap,setup_slack_ns,-0.130211
+dmap,synth_cells,129691
+dmap,timed_endpoints,69142
+dmap,wire_length_um,1.19853e+06
