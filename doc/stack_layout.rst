@@ -284,7 +284,8 @@ exactly that arc, by +40.0 ps.
 The stack was built from the views of the same database. The floorplan checks passed,
 the router added nothing, ``check_power_grid`` found every VDD and VSS shape connected,
 and the merged GDS has the three blocks under the top cell ``dmap_stack`` with no
-orphan or missing cell. The sign-off's layout checks were run on it:
+orphan or missing cell. On the views of the global route, the sign-off's layout checks were
+run on it:
 
 .. table:: Sign-off layout checks of the stack
 
@@ -357,3 +358,48 @@ What was not run
   their names with buffers, so the SPEF reader could not annotate them. The final
   database renames them.
 - DRC and LVS of the stack GDS are left to the sign-off.
+
+The stack on the routed block
+-----------------------------
+
+The views were written again from the routed block (``runs/route_second.rst``), and the
+stack rebuilt from them, with the terminal check in place of the router. Flat timing
+(``scripts/stack_flat_timing.sh``) ran on three copies of the routed netlist with the
+SPEF that the views step extracted, in mode ``func``. Paths through the macros rest on
+their typical view, so every figure here is an estimate.
+
+.. table:: Worst slack of the stack in ps on the routed block, flat netlist against Liberty views
+
+   ======  ==================  =======  =======  =======  =======
+   Check   Paths               SS flat  SS view  FF flat  FF view
+   ======  ==================  =======  =======  =======  =======
+   setup   detector ports      -51.7    -205.6   64.2     52.6
+   setup   pilot ports         12.9     -311.4   171.0    -33.0
+   setup   LLR ports           31.3     -214.0   227.9    81.7
+   setup   north to south      -767.5   -759.6   -550.9   -544.4
+   setup   bus resets          -470.5   -483.0   -249.2   -258.4
+   hold    detector ports      32.0     -259.7   7.5      -173.0
+   hold    pilot ports         14.3     -265.9   0.4      -176.4
+   hold    LLR ports           36.7     -237.9   12.8     -161.0
+   hold    north ports         42.2     -131.6   16.8     -90.2
+   hold    through the seams   538.1    102.2    370.0    81.5
+   hold    all paths           8.0      -274.3   -11.2    -176.4
+   ======  ==================  =======  =======  =======  =======
+
+The request from the north to the south edge now misses by 767.5 ps at SS (565.4 ps on the
+seventh netlist's global route), since each block's pass-through takes about 340 ps once
+routed at default width. The flat hold over all paths at FF (-11.2 ps) is the block's
+own hold miss at FF, which ``signoff`` reports on the block alone (-19.1 ps). The view
+check on the routed block holds every late arc within 2.3 ps (SS) and 2.6 ps (TT), and
+leaves 405 (SS) and 323 (TT) early arcs outside 3% or 10 ps, the worst ``det_ready`` at
++195.0 ps (SS).
+
+A full ``signoff run signoff/dmap_stack.toml`` on this stack ran every check but
+``drc``, ``lvs`` and ``mutants`` before it had to be stopped (the kit's deck on 370
+windows of the stack takes longer than the session left). The checks that need ``signoff``'s extraction (parasitics, slack,
+clocks, electrical, sdc, constrained, corners, exceptions, power, ir) stop, since it
+finds no routed net; its ``routing`` check refuses a layout without one; ``size`` has no
+planned cell count in the stack's limits; and its ``rtl`` read of the stack stops on the
+kit's clock-gate cell, which the block's RTL instantiates and which that read leaves
+without a stub. Each stands in ``signoff/pending``. The lock, placement, grid, structure,
+equiv, macros, crossings, design, bench, gatesim and coverage checks pass.
