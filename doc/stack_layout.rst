@@ -390,16 +390,20 @@ The request from the north to the south edge now misses by 767.5 ps at SS (565.4
 seventh netlist's global route), since each block's pass-through takes about 340 ps once
 routed at default width. The flat hold over all paths at FF (-11.2 ps) is the block's
 own hold miss at FF, which ``signoff`` reports on the block alone (-19.1 ps). The view
-check on the routed block holds every late arc within 2.3 ps (SS) and 2.6 ps (TT), and
-leaves 405 (SS) and 323 (TT) early arcs outside 3% or 10 ps, the worst ``det_ready`` at
-+195.0 ps (SS).
+check on the routed block holds every late arc within 2.3 ps (SS), 2.6 ps (TT) and
+3.1 ps (FF), and leaves 405 (SS), 323 (TT) and 98 (FF) early arcs outside 3% or 10 ps,
+the worst ``det_ready`` at +195.0 ps (SS).
 
-A full ``signoff run signoff/dmap_stack.toml`` on this stack ran every check but
-``drc``, ``lvs`` and ``mutants`` before it had to be stopped (the kit's deck on 370
-windows of the stack takes longer than the session left). The checks that need ``signoff``'s extraction (parasitics, slack,
+Two full runs of ``signoff run signoff/dmap_stack.toml`` on this stack were started and
+stopped: the first, on 4 cores, to add the crossing entries and more cores; the second
+when the session ended. Between them they ran every check but ``drc`` (the kit's deck on
+370 windows of the stack, 38 done in the first nine minutes), and neither wrote
+``runs/signoff.csv``. ``mutants`` fails: the stack's bench runs caught 25 of 30 mutants
+drawn over all modules (85% needed) and 14 of 20 in control logic. The checks that need ``signoff``'s extraction (parasitics, slack,
 clocks, electrical, sdc, constrained, corners, exceptions, power, ir) stop, since it
 finds no routed net; its ``routing`` check refuses a layout without one; ``size`` has no
 planned cell count in the stack's limits; and its ``rtl`` read of the stack stops on the
 kit's clock-gate cell, which the block's RTL instantiates and which that read leaves
 without a stub. Each stands in ``signoff/pending``. The lock, placement, grid, structure,
-equiv, macros, crossings, design, bench, gatesim and coverage checks pass.
+equiv, macros, crossings (second run, with the entries), design, bench, gatesim,
+coverage and lvs (first run) checks pass.
