@@ -397,7 +397,7 @@ the worst ``det_ready`` at +195.0 ps (SS).
 Two full runs of ``signoff run signoff/dmap_stack.toml`` on this stack were started and
 stopped: the first, on 4 cores, to add the crossing entries and more cores; the second
 when the session ended. Between them they ran every check but ``drc`` (the kit's deck on
-370 windows of the stack, 38 done in the first nine minutes), and neither wrote
+370 windows of the stack, 160 done when it was stopped), and neither wrote
 ``runs/signoff.csv``. ``mutants`` fails: the stack's bench runs caught 25 of 30 mutants
 drawn over all modules (85% needed) and 14 of 20 in control logic. The checks that need ``signoff``'s extraction (parasitics, slack,
 clocks, electrical, sdc, constrained, corners, exceptions, power, ir) stop, since it
