@@ -10,6 +10,7 @@ import sys
 def read_spef(path):
     names = {}
     nets = {}
+    pin_net = {}
     units = {"PF": 1000.0, "FF": 1.0}
     scale = None
     ohms = None
@@ -38,7 +39,8 @@ def read_spef(path):
                 if scale is None or ohms is None:
                     raise ValueError(f"{path}: no *C_UNIT or *R_UNIT line ahead of the nets")
                 name, total = line.split()[1:3]
-                net = {"name": name, "total": float(total), "insts": set(), "ground": 0.0, "coupled": {}, "resistance": 0.0}
+                net = {"name": name, "total": float(total), "insts": set(), "pins": set(), "ground": 0.0, "coupled": {},
+                       "pin_coupled": {}, "resistance": 0.0}
                 nets[name] = net
                 section = None
                 continue
@@ -51,14 +53,21 @@ def read_spef(path):
                 net = None
                 continue
             fields = line.split()
-            if section == "*CONN" and fields[0] == "*I":
-                net["insts"].add(fields[1].rsplit(":", 1)[0])
+            if section == "*CONN" and fields[0] in ("*I", "*P"):
+                net["pins"].add(fields[1])
+                pin_net[fields[1]] = net["name"]
+                if fields[0] == "*I":
+                    net["insts"].add(fields[1].rsplit(":", 1)[0])
             elif section == "*CAP":
                 if len(fields) == 3:
                     net["ground"] += float(fields[2])
                 elif len(fields) == 4:
-                    other = fields[2].rsplit(":", 1)[0]
-                    net["coupled"][other] = net["coupled"].get(other, 0.0) + float(fields[3])
+                    # Take the partner from whichever end is not this net's, because either end may come first.
+                    own = [node.rsplit(":", 1)[0] == net["name"] or node in net["pins"] for node in fields[1:3]]
+                    if own[0] == own[1]:
+                        raise ValueError(f"{path}: coupling line '{line}' of {net['name']} has {'both' if own[0] else 'no'} ends on it")
+                    other = fields[2] if own[0] else fields[1]
+                    net["pin_coupled"][other] = net["pin_coupled"].get(other, 0.0) + float(fields[3])
                 else:
                     raise ValueError(f"{path}: unparsed capacitance line '{line}'")
             elif section == "*RES":
@@ -67,6 +76,13 @@ def read_spef(path):
                 net["resistance"] += float(fields[3]) * ohms
     if scale is None or ohms is None:
         raise ValueError(f"{path}: no *C_UNIT or *R_UNIT line")
+
+    # name each partner by its net, a pin or port by the net that joins it
+    for net in nets.values():
+        for node, value in net.pop("pin_coupled").items():
+            prefix = node.rsplit(":", 1)[0]
+            other = prefix if prefix in nets else pin_net.get(node, prefix)
+            net["coupled"][other] = net["coupled"].get(other, 0.0) + value
     return names, nets, scale
 
 
