@@ -289,7 +289,7 @@ SPEF::
 Routed block before its final stage
 -----------------------------------
 
-Three scripts read a routed database without waiting for the final stage or ``signoff``.
+Four scripts read a routed database without waiting for the final stage or ``signoff``.
 ``scripts/extract_routed.sh DATABASE SPEF`` extracts it with the kit's rules.
 ``scripts/routed_timing.sh DATABASE SPEF`` times it on that SPEF in modes ``func`` and
 ``shift`` at SS, TT and FF, one session each, because a session keeps every constraint that
@@ -298,8 +298,13 @@ driver that the SPEF leaves out, as the timing scripts above do. ``python3
 scripts/passthrough_coupling.py SPEF`` splits the capacitance of the pass-through nets
 (those with a ``*_repeater*`` cell) into ground, coupling to other through nets and
 coupling to the rest, and lists the worst nets with their resistance. It fails when no
-net matches, or when the SPEF lacks its units. These print figures and have no limit of
-their own.
+net matches, when the SPEF lacks its units, or when a coupling line has neither or both
+ends on the net. ``python3 scripts/passthrough_lanes.py DEF --spef SPEF`` finds where the
+through wires of a routed DEF run beside other wires, by layer, neighbour, distance in
+pitches and region, sorts each through net's length into its lane, the other column
+tracks, the runs over the macros and the lower layers, and fits the extracted coupling to
+the facing run. It fails on a line of the NETS section that it cannot parse and when no
+net joins a repeater. These print figures and have no limit of their own.
 
 What is not checked
 -------------------

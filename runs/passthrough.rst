@@ -188,6 +188,169 @@ rule) cannot take it. The coupling of the block's own routed through nets is the
 thing to measure, and the spacing has to come from the structure instead, for example
 lanes with free tracks between them that no other net may take.
 
+Where the through wires couple
+------------------------------
+
+The routed third layout was read for the places where a through wire runs beside other
+wires. ``scripts/passthrough_lanes.py`` reads the NETS section of the DEF and, for every
+wire of a through net (a net that joins a ``*_repeater*`` cell, as in
+``passthrough_coupling.py``), finds the wires of other nets on the same layer up to four
+pitches to either side (64 nm on M6 and M7, from the DEF's tracks). It sums their parallel
+run, and for each side the run of the nearest wire alone (the facing run), by layer, by
+neighbour (through net, other net, supply stripe), by distance and by region (end bands,
+centre column, macro columns, from the placement blockages). A path's lane is the M7 track
+in the column that carries most of its vertical wire. With ``--spef`` the script fits every
+through net's extracted coupling to its facing run at each distance. Run it on the routed
+DEF, and give it the extraction of the same layout if you want the fit::
+
+   python3 scripts/passthrough_lanes.py build/flow/dmap/results/6_final.def \
+       --spef build/checks/5_2_route.spef --table passthrough_lanes.csv
+
+It ran in 1 min 27 s on one thread, under 1 GB. It stops with ``FAIL`` and exit status 1
+on a NETS line that it cannot parse, on a file that ends inside NETS, and when no net joins
+a repeater. A copy of the DEF cut at line 1,500,000 gave
+``FAIL passthrough_lanes: truncated.def: NETS section ends early (file cut short?)``, a
+wire made diagonal on line 2,000,000 gave ``FAIL passthrough_lanes: NETS line 2000000:
+diagonal wire``, and ``--through '_relay\d+$'`` gave ``FAIL passthrough_lanes: no net of
+6_final.def joins an instance matching '_relay\d+$'``. On a small DEF of three nets the
+parallel, facing and shielded runs came out as worked by hand.
+
+Note that every through wire is at the default width, because the global-route stage takes
+the double-width rule off before detailed route, so two through wires one M7 pitch apart
+stand 32 nm apart.
+
+The split of the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first comparison did not agree, and the fault was in ``passthrough_coupling.py``. It
+took the second node of every coupling line as the partner, but the SPEF names the net's
+own node second on about half of the coupling lines (1,863,895 of 3,730,000), so that half
+was counted as coupling of the net to itself, which is a through net. The 32.7 fF that
+``ahbn_hrdata_46_stage2`` appeared to couple to through nets included 30.5 fF to itself,
+most of it really 13.6 and 13.1 fF to ``u_readout/u_deparser/unit_llr[10]`` and
+``unit_llr[29]``. The script now takes the end that is not on the net, names an instance
+pin or a port by the net that joins it, and fails on a line with neither or both ends on
+the net (seen on a small SPEF, ``coupling line '3 *2:2 *3:1 0.5' of *1 has no ends on
+it``). On the same SPEF::
+
+   passthrough_coupling: ground                             4713.1 fF   49.8%
+   passthrough_coupling: coupling to pass-through nets      2148.0 fF   22.7%
+   passthrough_coupling: coupling to other nets             2600.6 fF   27.5%
+   ahbs_hwdata_18_stage2                        42.20     7.21    20.15    14.84   2204.5
+   ahbn_hrdata_46_stage2                        38.94     6.05     2.21    30.68   2206.8
+
+.. table:: Capacitance of the 530 through nets on the third layout's extraction
+
+   ===============================  ==================  ==================
+   Part                             Before the fix      After the fix
+   ===============================  ==================  ==================
+   Ground                           4,713.1 fF, 49.8%   4,713.1 fF, 49.8%
+   Coupling to through nets         3,352.4 fF, 35.4%   2,148.0 fF, 22.7%
+   Coupling to other nets           1,396.3 fF, 14.8%   2,600.6 fF, 27.5%
+   ===============================  ==================  ==================
+
+With the fix the geometry and the extraction agree. Per net, the coupling is the facing run
+times a fixed capacitance per micron at each distance, within 2.1 fF::
+
+   passthrough_lanes: coupling to through nets 2148.0 fF extracted, 30175.2 um facing; fit 0.118, 0.045, 0.029, 0.021 fF/um at 1 to 4 pitches, R2 0.999
+   passthrough_lanes: coupling to other nets 2600.6 fF extracted, 31732.3 um facing; fit 0.117, 0.043, 0.025, 0.019 fF/um at 1 to 4 pitches, R2 0.998
+
+The two fits give the same capacitance per micron, as they should, and the worst pairs
+match the fit too (``ahbs_haddr_0_stage2`` couples 14.7 fF to ``ahbs_hsize_0_stage2``
+over 124 um at one pitch, 0.119 fF/um).
+
+Where the coupling lies
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Coupling of the through nets by place, from the fitted capacitance per micron
+
+   =========================  ==========  ===============  ===============  ================
+   Place                      Through     To through       To other         Facing a through
+                              wire um     nets fF          nets fF          wire at 1 pitch
+   =========================  ==========  ===============  ===============  ================
+   M7, centre column          33,018.9    1,399.9 (65%)    2,068.3 (80%)    8,866.8 um
+   M7, over the macros        16,929.8    162.6            29.6             708.0 um
+   M7, end bands              (above)     178.0            117.9            848.2 um
+   M6, over the macros        6,034.8     239.0            29.4             1,539.9 um
+   M6, centre column          (above)     75.2             71.9             508.9 um
+   M6, end bands              (above)     81.6             7.9              637.3 um
+   M5 and below               3,509.3     17.2             268.0            90.7 um
+   =========================  ==========  ===============  ===============  ================
+
+The wire lengths sort M7 by x alone, so the column and macro rows include their parts in
+the end bands, while the coupling columns put those parts in the end-band row. Two thirds
+of the coupling between through nets, and four fifths of their coupling to other nets, lie
+on M7 in the centre column, which carries about 0.1 fF/um of coupling against about
+0.01 fF/um on the M7 runs over the macros. The runs over the macros stand at the pins' x,
+7 to 8 M7 pitches apart, with few other wires near them.
+
+The lanes in the column do not keep their three pitches::
+
+   passthrough_lanes: neighbouring lanes apart, M7 pitches: 0 x4, 1 x18, 2 x20, 3 x19, 4 x10, 5 x4, 6 x8, 7 x9, 8 x7, more than 8 x20
+   passthrough_lanes: tracks of a path's column runs over 20 um apart, M7 pitches: 0 x33, 1 x12, 2 x22, 3 x4, 4 x6, 5 x7, 6 x2, 7 x4, 8 x1, more than 8 x29
+   passthrough_lanes: column run's track right of its driving repeater's origin, M7 pitches: -12 x1, -7 x1, -6 x1, -5 x1, -4 x1, -3 x2, -2 x9, -1 x4, 0 x25, 1 x15, 2 x9, 3 x9, 4 x18, 5 x11, 6 x10, 7 x4, 8 x2, 9 x1, 10 x2, 11 x2, 12 x6, 13 x6, 14 x10, 15 x14, 16 x2, 20 x1, 36 x2
+   passthrough_lanes: through wire by place, um: lane 19366.6, column off lane 13652.3, M7 over macros 16929.8, M6 6034.8, M1-M5 3509.3, other 0.0
+
+The detailed router drops each stage onto any M7 track above its repeaters' pins. On
+``BUFx12f_ASAP7_75t_SL`` the input pin lies at the cell's left edge and the output pin's
+bars run from 0.31 to 0.954 um of its 0.972 um width, so the track falls anywhere within
+15 pitches of the cell's origin. The repeaters of neighbouring lanes stand in adjacent rows
+within a few hundred nanometres of each other in x (those of ``ahbn_hrdata_42`` to ``_44``
+between 89.586 and 89.640 um), so about five lanes draw their tracks from the same window.
+42 of 119 neighbouring lanes are two pitches apart or less, only 33 paths keep one track
+through the column, and the two tracks between lanes are open to other nets. The worst
+stages run their full length beside a through wire on each side (``ahbs_haddr_0_stage2``
+faces 248.6 um at one pitch, and 29.5 of its 34.5 fF are coupling to through nets).
+
+The M6 coupling comes from the turns. A path whose pin stands over a macro column does not
+jog in the end band as planned. Its first stage, or its output net, runs on M7 at the pin's
+x over the macro to the y of the nearest repeater in the column and turns there on M6. The
+repeaters of paths of similar length stand at nearly the same y, so their turns run side by
+side on adjacent M6 tracks (the output nets ``ahbn_hrdata[53]``, ``[54]`` and ``[56]`` at
+y = 350.8 to 350.9 um, 34.2 um side by side).
+
+Twenty through nets run 100 um or more below M6, almost all of it on M5 (2,745.6 um in
+all, for example 163.1 um of ``ahbs_hwdata_15_stage2`` at x = 47.052 um, which is the whole
+stage), although their global route was made on M6 and M7 alone. They face other nets on
+M5 in the column, which is most of the 268.0 fF below M6. Why the detailed router left
+the guides there was not traced.
+
+Structure for the next layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wider lane pitch alone does not help, because the track is chosen within the repeater's
+pin window, and lanes wider than that window (about 1 um) need twice the column for 121
+paths. The track has to be set by the structure, and the tracks beside it kept empty:
+
+- Over the lane band of the column, leave every third M7 track open and cover the two
+  between with an M7 routing blockage 96 nm wide, centred between the open tracks, for the
+  column's full height. Any two wires on M7 there then stand three pitches apart (a 160 nm
+  gap), whichever track each stage takes, and no other net can come closer. At three
+  pitches the fit gives 0.029 fF/um a side against 0.118 fF/um at one pitch, and at two
+  pitches (lanes on alternate tracks) 0.045 fF/um. For ``ahbs_haddr_0_stage2`` the
+  coupling would be about 248.6 x 0.029 = 7.2 fF instead of 29.5 fF.
+- Put the lanes on the open tracks and the repeaters so that their pins reach them. The
+  121 lanes take 23.2 um of the 57.3 um column at three pitches, and other nets keep one
+  M7 track in three there.
+- Keep the turns in the end bands with a repeater at the point where the path enters the
+  column, and apply the same every-third-track blockage to M6 where the turns run.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- No layout has been routed with these blockages, so whether the block still routes with
+  two thirds of the column's M7 taken, and whether the router then keeps to the open
+  tracks at the repeaters' pins, is not known.
+- The fit holds for this layout's spacings. When a wire's neighbours move away its ground
+  capacitance rises, which the fit does not show, so such a stage would carry somewhat more
+  than its present ground capacitance and 7.2 fF. No delay was computed from it.
+- Coupling beyond four pitches, and between layers where wires cross, is not in the
+  geometry. The fit's R2 of 0.999 leaves little room for it.
+- The DEF is ``6_final`` (written from ``5_3_route_eco``, which no repair changed) and the
+  SPEF is the extraction of ``5_2_route``. They were not compared wire by wire.
+- The spacing trial's figure above ("all to other through nets") came from the script
+  before the fix and was not repeated.
+
 What was not run
 ----------------
 
