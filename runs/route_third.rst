@@ -232,22 +232,24 @@ Pass-through coupling
 ---------------------
 
 ``scripts/passthrough_coupling.py`` on the same SPEF splits the capacitance of the 530
-through nets::
+through nets (with the script as corrected to take a coupling line's partner from
+whichever end is not on the net)::
 
    passthrough_coupling: ground                             4713.1 fF   49.8%
-   passthrough_coupling: coupling to pass-through nets      3352.4 fF   35.4%
-   passthrough_coupling: coupling to other nets             1396.3 fF   14.8%
+   passthrough_coupling: coupling to pass-through nets      2148.0 fF   22.7%
+   passthrough_coupling: coupling to other nets             2600.6 fF   27.5%
    net                                       total_fF   ground  through    other    R_ohm
-   ahbs_hwdata_18_stage2                        42.20     7.21    24.96    10.03   2204.5
-   ahbn_hrdata_39_stage2                        39.78     6.43    31.99     1.36   2237.3
-   ahbn_hrdata_46_stage2                        38.94     6.05    32.67     0.22   2206.8
+   ahbs_hwdata_18_stage2                        42.20     7.21    20.15    14.84   2204.5
+   ahbn_hrdata_39_stage2                        39.78     6.43    20.22    13.13   2237.3
+   ahbn_hrdata_46_stage2                        38.94     6.05     2.21    30.68   2206.8
 
-On the long stages most of the capacitance is coupling to other through nets (up to
-32.7 fF of 38.9 fF), although their lanes stand three M7 pitches apart. The through nets
-therefore lie closer to one another than the lanes, on M7 or in the jogs on M6 where the
-paths run side by side. Which of the two was not traced. Spacing the through wires is
-the largest gain left on the pass-through: at the ground capacitance alone the long
-stages would carry under a third of their load.
+On the long stages most of the capacitance is coupling, to other through nets and to other
+nets in about equal parts, although the lanes stand three M7 pitches apart. Two thirds of
+the coupling between through nets and four fifths of that to other nets lie on adjacent M7
+tracks in the centre column, because the router takes any track over the repeaters' pins
+and so does not keep the lanes apart (Pass-through structure, section "Where the through
+wires couple"). Spacing the through wires is the largest gain left on the pass-through: at
+the ground capacitance alone the long stages would carry under a third of their load.
 
 Sign-off of the routed block
 ----------------------------
@@ -290,5 +292,3 @@ What was not run
 - ``signoff``'s clocks (clock slew at TT), ir, drc, lvs, antenna and the function checks
   on this layout, and so the full run and ``runs/signoff.csv``.
 - The views, the stack on this block, and the flat stack timing.
-- Where in the through nets' routes the coupling between them lies (M7 lanes or M6
-  jogs).
