@@ -173,8 +173,8 @@ which leaves one track free on each side.
    Run             First pass                      Result
    ==============  ==============================  =================================================
    no rule         1 min 31 s, no violation        routed, through nets 45.3 fF mean, 87.5% of it
-                                                   coupling (all to other through nets, which the
-                                                   placement kept side by side)
+                                                   coupling (24.4% of the total to other through
+                                                   nets, 63.1% to the other nets)
    spacing rule    9 min 58 s, 28 violations       second pass 10 min 4 s, 2 violations; the third
                                                    pass stood at 90% for over 10 minutes and the
                                                    run was stopped, so no extraction
@@ -322,9 +322,10 @@ A wider lane pitch alone does not help, because the track is chosen within the r
 pin window, and lanes wider than that window (about 1 um) need twice the column for 121
 paths. The track has to be set by the structure, and the tracks beside it kept empty:
 
-- Over the lane band of the column, leave every third M7 track open and cover the two
-  between with an M7 routing blockage 96 nm wide, centred between the open tracks, for the
-  column's full height. Any two wires on M7 there then stand three pitches apart (a 160 nm
+- Over the lane band of the column, leave every third M7 track open and cover each of the
+  two between with an M7 routing blockage of the wire's width (32 nm), for the column's full
+  height. One blockage 96 nm wide over both closes the open tracks as well (see "Lane
+  blockage trial"). Any two wires on M7 there then stand three pitches apart (a 160 nm
   gap), whichever track each stage takes, and no other net can come closer. At three
   pitches the fit gives 0.029 fF/um a side against 0.118 fF/um at one pitch, and at two
   pitches (lanes on alternate tracks) 0.045 fF/um. For ``ahbs_haddr_0_stage2`` the
@@ -338,18 +339,213 @@ paths. The track has to be set by the structure, and the tracks beside it kept e
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- No layout has been routed with these blockages, so whether the block still routes with
+- No layout of the block has been routed with these blockages (only the small case of the
+  lane blockage trial was), so whether the block still routes with
   two thirds of the column's M7 taken, and whether the router then keeps to the open
   tracks at the repeaters' pins, is not known.
 - The fit holds for this layout's spacings. When a wire's neighbours move away its ground
-  capacitance rises, which the fit does not show, so such a stage would carry somewhat more
-  than its present ground capacitance and 7.2 fF. No delay was computed from it.
+  capacitance rises, which the fit does not show. The lane blockage trial measured about
+  0.009 fF/um more ground capacitance between neighbours at three pitches than between
+  neighbours at one, so such a stage would carry about 2 fF more than its present ground
+  capacitance and 7.2 fF.
 - Coupling beyond four pitches, and between layers where wires cross, is not in the
   geometry. The fit's R2 of 0.999 leaves little room for it.
 - The DEF is ``6_final`` (written from ``5_3_route_eco``, which no repair changed) and the
   SPEF is the extraction of ``5_2_route``. They were not compared wire by wire.
-- The spacing trial's figure above ("all to other through nets") came from the script
-  before the fix and was not repeated.
+- The spacing trial's split first came from the script before the fix. The no-rule run was
+  repeated with the same script and gave the same SPEF (1,813.1 fF over the 40 nets), and
+  the fixed script splits it as shown in the trial's table.
+
+Lane blockage trial
+-------------------
+
+The structure proposed above was tried on the small case of the spacing trial before any
+use in the block. The case keeps its 40 through nets between ``BUFx12f`` pairs, its
+80 other nets between ``BUFx4f`` pairs, its placement and its M2 to M6 blockage over the
+middle 180 um, and it has no non-default rule. ``spacing_trial.tcl`` now takes three more
+settings from the environment besides ``NDR``:
+
+.. table:: Settings of the trial script
+
+   ==============  ================  =======================================================
+   Variable        Default           Effect
+   ==============  ================  =======================================================
+   ``LANES``       0                 1 blocks two M7 tracks in three over the core height
+   ``WIDTH``       14.04             core width in um (the die is 2 um wider)
+   ``TRIAL_DIR``   ``/tmp/ndrtest``  folder of the netlist and of every output
+   ==============  ================  =======================================================
+
+The script reads the M7 track grid from the database (``findTrackGrid``, 16 nm offset,
+64 nm pitch), keeps every track whose index is a multiple of three open and puts a routing
+blockage on each of the others, one wire wide (32 nm) and as tall as the core. The gap from
+an open track's wire to a blockage is then 32 nm, the M7 spacing of the technology LEF. The
+blockages cover the die margin too, so every M7 wire in the case stands on an open track,
+and the other nets are held to the open tracks as well. That is what the block needs,
+because four fifths of the through nets' coupling to other nets lies in the column, and a
+net on an open track sits three pitches from every lane.
+
+One blockage 96 nm wide over the two blocked tracks was tried first and failed. The
+technology LEF says ``USEMINSPACING OBS OFF``, and its spacing table asks 72 nm beside any
+shape wider than 33 nm, so the router treated every open track beside such a blockage as
+too close. ``setEffectiveWidth 32`` on the blockage (the DEF ``DESIGNRULEWIDTH``) changed
+nothing. On the full case at 28.08 um the first pass took 7 min 43 s and ended with
+113,514 markers (17,180 of them M7 spacing, 7,455 M7 shorts), and the run was stopped. A
+short copy of the case (60 um tall, one pass) gave 11,919 markers with and without the
+design-rule width, and its report puts the M7 spacing markers in the 32 nm gaps between
+wires and blockages. Blockages one wire wide over the core height gave none on the same
+copy (over the middle band alone, 240 recheck markers after its one pass).
+
+On the trial's 14.04 um core only 73 of the 219 M7 tracks over the core stay open, which
+cannot carry 120 long nets, and global route stopped after its 100 congestion iterations
+with 14,175 of overflow on M3::
+
+   lanes: 251 M7 tracks, 167 blocked, 84 open; over the core 219 tracks, 73 open
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The core was therefore widened to 28.08 um (520 sites, twice the trial's), which leaves
+146 open tracks over the core for the 120 nets. The no-rule case was routed again at the
+same width, so that the two runs differ only by the blockages.
+
+Run it from a folder of your own in the build folder, on 4 threads::
+
+   mkdir -p build/lanes/w28 && cd build/lanes/w28
+   python3 ../../../runs/passthrough_spacing/make_netlist.py
+   NDR=none LANES=1 WIDTH=28.08 TRIAL_DIR=$PWD openroad -exit -no_init -threads 4 \
+       ../../../runs/passthrough_spacing/spacing_trial.tcl > run_lanes.log
+   NDR=none LANES=0 WIDTH=28.08 TRIAL_DIR=$PWD openroad -exit -no_init -threads 4 \
+       ../../../runs/passthrough_spacing/spacing_trial.tcl > run_none.log
+   python3 ../../../scripts/passthrough_coupling.py --through '^ut\d+_' obs_out_none_lanes.spef
+   LABEL=none_lanes TRIAL_DIR=$PWD sta -no_init -exit ../../../runs/passthrough_spacing/stage_delay.tcl
+   python3 ../../../runs/passthrough_spacing/lane_tracks.py obs_none_lanes.def
+
+The router settings are those of the spacing trial (``detailed_route -droute_end_iter 12``).
+The extraction is the flow's (``define_process_corner -ext_model_index 0`` and the kit's
+``rcx_patterns.rules``, as ``extract_corners`` in ``flow/load.tcl`` does). Each run took
+under 2 minutes and 1.1 GB. ``stage_delay.tcl`` times each through stage in OpenSTA from
+the driver's input to the load's input, at SS on the SLVT Liberty
+(``asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122``), with a 20 ps input slew as in the repeater
+model and the extraction's coupling taken as capacitance to ground. The case is built of R
+cells, whose LEF differs from the SL cells' only in the implant layers, so the script
+times the same nets on ``BUFx12f_ASAP7_75t_SL`` and ``BUFx4f_ASAP7_75t_SL``. It stops on a
+through net without parasitics (a SPEF without ``t5`` gave ``stage_delay: net t5 has no
+parasitics``).
+``lane_tracks.py`` reads the routed DEF and reports the M7 wire in the band by track and
+what each through wire faces on either side. It stops with ``FAIL`` on a DEF cut short, on
+an M7 wire off the track grid (one wire moved by 8 nm gave ``FAIL lane_tracks: net f0 has
+an M7 wire off the track grid at x = 792``), on a via that does not join the current layer
+and when no net or no wire matches.
+
+.. table:: Lane blockage trial, detailed route on 4 threads, 40 through nets of about 215 um
+
+   ======================  ==========  ============  ===========  ================  ==============
+   Run                     First pass  Passes,       Through net  Coupling, to      Stage delay at
+                                       markers       mean         through and to    SS, mean
+                                                                  other nets        (slowest)
+   ======================  ==========  ============  ===========  ================  ==============
+   no rule, 14.04 um       44 s        1, 0          45.3 fF      24.4% and 63.1%   107.3 ps
+                                                                                    (131.5 ps)
+   lanes, 14.04 um         no route    --            --           --                --
+   no rule, 28.08 um       1 min 23 s  1, 0          33.9 fF      17.2% and 55.3%   82.6 ps
+                                                                                    (133.5 ps)
+   lanes, 28.08 um         1 min 31 s  1, 0          21.3 fF      12.4% and 43.8%   57.2 ps
+                                                                                    (62.4 ps)
+   ======================  ==========  ============  ===========  ================  ==============
+
+The no-rule run at 14.04 um wrote the trial's SPEF again (the same apart from its date) in
+44 s, where the trial's first pass had taken 1 min 31 s, so first-pass times move with the
+load of the machine. Over three runs of each at 28.08 um the first pass took 1 min 17 s to
+1 min 30 s without the blockages and 1 min 31 s to 1 min 44 s with them, so the blockages
+cost the router about a fifth where the spacing rule cost it more than six times. Both routed in one pass. The through
+nets are equally long in both (215.1 and 215.2 um mean), and the global router needed
+11 of its congestion iterations with the blockages and none without. The extraction and the
+timing of the blocked run::
+
+   lanes: 470 M7 tracks, 313 blocked, 157 open; over the core 438 tracks, 146 open
+   [INFO DRT-0199]   Number of violations = 0.
+   passthrough_coupling: ground                              372.6 fF   43.8%
+   passthrough_coupling: coupling to pass-through nets       105.4 fF   12.4%
+   passthrough_coupling: coupling to other nets              372.3 fF   43.8%
+   passthrough_coupling: total                               850.4 fF, median net 22.0 fF
+   stage_delay: t10    61.99 ps  slew 140.76 ps  net load 24.76 fF
+   stage_delay: none_lanes, 40 through stages, mean 57.19 ps, fastest 43.84 ps (t20), slowest 62.39 ps (t3)
+   lane_tracks: M7 wire in the band by track index mod 3: 0 21600.0 um, 1 0.0 um, 2 0.0 um
+   lane_tracks: through wire facing its nearest neighbour, by M7 pitches: 3 11160.0 um, 6 2880.0 um, more than 8 360.0 um
+
+and of the no-rule run at the same width::
+
+   passthrough_coupling: total                              1354.1 fF, median net 37.5 fF
+   stage_delay: t10   133.48 ps  slew 373.68 ps  net load 59.61 fF
+   stage_delay: none, 40 through stages, mean 82.62 ps, fastest 50.15 ps (t19), slowest 133.48 ps (t10)
+   lane_tracks: through wire facing its nearest neighbour, by M7 pitches: 1 5040.0 um, 2 2700.0 um, 3 1080.0 um, 4 900.0 um, 5 1440.0 um, 6 1800.0 um, 7 720.0 um, 8 540.0 um, more than 8 180.0 um
+
+Every M7 wire of the blocked run lies on an open track, and no through wire faces anything
+closer than three pitches. The slowest stage of the no-rule run (``t10``, which faces a wire
+at one pitch on both sides for its whole length) goes from 133.5 to 62.0 ps, and the mean
+stage from 82.6 to 57.2 ps. The stages of the blocked run lie within 18.6 ps of each other,
+against 83.3 ps without it. The coupling is about 0.028 fF/um a side, as the fit on the
+third layout gives at three pitches (0.029 fF/um). The ground capacitance of a wire between
+neighbours at three pitches is about 6.5 fF, against 4.5 fF at one pitch, or 0.009 fF/um
+more.
+
+For the block
+~~~~~~~~~~~~~
+
+The column (38.650 to 95.918 um) holds 895 M7 tracks. The 121 lanes need 121 open tracks,
+363 tracks or 23.2 um in all. The case routed with 1.22 open tracks a net and failed with
+0.61, so allow about a fifth more, which makes 435 tracks (27.8 um). The M7 supply stripes
+of ``flow/pdn.tcl`` (0.544 um wide, one every 10.8 um) cross such a band two or three times,
+and a lane must not fall on a stripe or within its 72 nm spacing, which adds about 2 um. The
+lane bands then take about 30 um of the 57.3 um column. On the third layout the other nets
+had 65,536.8 um of M7 in the column (counted on its routed DEF by x, as the through wire's
+33,018.9 um above), about 150 tracks over the core height, which the remaining 27 um
+(about 420 tracks less the stripes) holds on average. Where in x those wires
+ran was not looked at. ``passthrough.tcl`` lays the lanes from each edge of the column
+inward and leaves a path whose pin stands over the column at the pin's x, so the blockages
+would cover two bands, one at each edge, and such a path would need its lane moved into a
+band or its own blocked tracks on either side.
+
+The blockages belong in ``flow/global_route.tcl`` ahead of the first ``global_route``, so
+that global route, the M6 and M7 route of ``lift_passthrough`` and, through
+``5_1_grt.odb``, detailed route all see them. ``passthrough.tcl`` must then put each lane on
+an open track, record the bands (for example as a property of the block) and place each
+repeater so that its pins reach the lane's track. A sketch, with the recorded bands as
+lists of left, right, bottom and top in database units and the index of the open tracks
+modulo three::
+
+   # keep one M7 track in three open over the lane bands
+   set block [ord::get_db_block]
+   set layer [[ord::get_db_tech] findLayer M7]
+   set tracks [[$block findTrackGrid $layer] getGridX]
+   set half [expr {[$layer getWidth] / 2}]
+   foreach band $lane_bands {
+     lassign $band left right bottom top open
+     for {set i 0} {$i < [llength $tracks]} {incr i} {
+       set x [lindex $tracks $i]
+       if {$x >= $left && $x <= $right && $i % 3 != $open} {
+         odb::dbObstruction_create $block $layer [expr {$x - $half}] $bottom [expr {$x + $half}] $top
+       }
+     }
+   }
+
+The same loop over ``getGridY`` of M6 and the end bands would cover the turns.
+
+What the trial does not show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The case has no repeaters in the middle and its drivers stand 1.35 um apart, so it does
+  not show what the block's repeaters do, whose pins in adjacent rows share a window of
+  about five open tracks. Whether the router then keeps each stage on its own open track, or
+  jogs on M6 at the pins, is not known.
+- The case's stages are about 215 um long against 140 um in the block, so its 25.4 ps
+  gain in the mean stage is larger than a block stage would see. No block path was timed
+  with the blockages.
+- ``widen_passthrough`` gives the through nets a double-width rule for the first global
+  route, which asks two tracks a net where a lane band offers one. Whether that global route
+  then stops on congestion was not tried.
+- M6 blockages in the end bands, supply stripes under the lanes, and the fill and final DEF
+  of a layout with blockages were not tried.
+- A core between 14.04 and 28.08 um, where the open tracks would be fewer than 1.22 a net,
+  was not routed, and the spacing rule was not tried at 28.08 um.
 
 What was not run
 ----------------
