@@ -32,13 +32,15 @@ proc overlaps {a b} {
 # Index the windows in bins of 5 um, since there is one for each guide.
 proc index_windows {} {
   set ::bins [dict create]
+  set index 0
   foreach window $::windows {
     lassign $window x1 y1 x2 y2
     for {set i [expr {$x1 / 5000}]} {$i <= $x2 / 5000} {incr i} {
       for {set j [expr {$y1 / 5000}]} {$j <= $y2 / 5000} {incr j} {
-        dict lappend ::bins $i,$j $window
+        dict lappend ::bins $i,$j $index
       }
     }
+    incr index
   }
 }
 
@@ -47,8 +49,8 @@ proc in_window {box} {
   for {set i [expr {$x1 / 5000}]} {$i <= $x2 / 5000} {incr i} {
     for {set j [expr {$y1 / 5000}]} {$j <= $y2 / 5000} {incr j} {
       if {[dict exists $::bins $i,$j]} {
-        foreach window [dict get $::bins $i,$j] {
-          if {[overlaps $box $window]} {
+        foreach index [dict get $::bins $i,$j] {
+          if {[overlaps $box [lindex $::windows $index]]} {
             return 1
           }
         }
@@ -196,9 +198,9 @@ if {$step eq "cut"} {
     lassign $window x1 y1 x2 y2
     for {set i [expr {$x1 / 5000}]} {$i <= $x2 / 5000} {incr i} {
       for {set j [expr {$y1 / 5000}]} {$j <= $y2 / 5000} {incr j} {
-        foreach other [dict get $::bins $i,$j] {
-          if {[overlaps $window $other]} {
-            dict set parent [root [lindex $owners [lsearch -exact $windows $other]]] [root $name]
+        foreach index [dict get $::bins $i,$j] {
+          if {[overlaps $window [lindex $windows $index]]} {
+            dict set parent [root [lindex $owners $index]] [root $name]
           }
         }
       }

@@ -6,22 +6,154 @@
 # during repair_timing, its update of the changed routes crashed (signal 11 in updateDirtyRoutes).
 estimate_parasitics -placement
 
+# 0. Port buffers. Every input port meets a buffer first. buffer_ports runs before the scan chains are stitched, when
+# the scan inputs have no load yet, so a scan input that meets its first flop's SI directly gets its buffer here.
+set port_buffers 0
+set stale_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [$bterm getName]
+    lappend stale_nets [$net getName]
+    regsub -all {[\[\]]} $name _ base
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name ${base}port_buffer -net_name ${base}buffered
+    puts "eco port: buffer inserted after $name"
+    incr port_buffers
+  }
+}
+puts "eco port: $port_buffers input ports buffered"
+
+# Estimate every net from placement first, then read the extraction over it: nets that the edits add keep
+# their estimates.
+estimate_parasitics -placement
+
 # DMAP_ECO_SPEF names an extraction of this same routed database, to skip the first extraction on a rerun.
 if {[info exists ::env(DMAP_ECO_SPEF)]} {
-  read_corners $::env(DMAP_ECO_SPEF)
+  set extraction $::env(DMAP_ECO_SPEF)
+  read_corners $extraction
 } else {
-  extract_corners $results/5_4_eco_before.spef
+  set extraction $results/5_4_eco_before.spef
+  extract_corners $extraction
 }
 report_state 5_4_eco_before
 set_dont_use $::env(DONT_USE_CELLS)
 
-# 1. Slew and capacitance. The scan controls are held by case analysis in both modes, which takes their nets out of
+# 1. Outputs behind a fan-out tree. A port whose path runs down a buffer tree waits for every level of it, while each
+# level carries the same value, so the first load on the path that a tree buffer drives moves up to the level that
+# gives the port the most slack. The nets that change are estimated from placement, the rest keep the extraction.
+proc tree_levels {net} {
+  set levels {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $levels
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend levels $net
+  }
+}
+proc port_slack {port} {
+  return [get_property [lindex [find_timing_paths -to $port -path_delay max] 0] slack]
+}
+proc move_load {iterm net} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  foreach changed [list $old $net] {
+    est::estimate_parasitic_net [sta::find_net [$changed getName]]
+  }
+  set ::estimated_alone 1
+}
+set moved_taps 0
+set estimated_alone 0
+foreach port [get_ports -filter "direction == output"] {
+  for {set round 1} {$round <= 3} {incr round} {
+    set path [lindex [find_timing_paths -to $port -path_delay max] 0]
+    if {$path eq "" || [get_property $path slack] >= 0 || [get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+      break
+    }
+
+    # Take the data pins after the launching register's output, before any edit: an edit leaves the path stale, and
+    # the clock pins ahead of the output must stay on their tree.
+    set best [get_property $path slack]
+    set pins {}
+    set launched 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set launched 1
+      } elseif {$launched && [get_property $pin direction] eq "input" && [get_ports -quiet [get_full_name $pin]] eq ""} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+
+    # Try each load that a tree buffer drives, nearest the launch first, and keep the first move that gains.
+    set moved 0
+    foreach name $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set home [$iterm getNet]
+      set levels [tree_levels $home]
+      if {![llength $levels]} {
+        continue
+      }
+      set choice $home
+      foreach level $levels {
+        move_load $iterm $level
+        set slack [port_slack $port]
+        puts [format "eco tap: round %d, %s with %s on %s: %.1f ps" $round [get_full_name $port] $name [$level getName] $slack]
+        if {$slack > $best + 0.5} {
+          set best $slack
+          set choice $level
+        }
+      }
+      move_load $iterm $choice
+      if {$choice ne $home} {
+        lappend stale_nets [$home getName] [$choice getName]
+        puts [format "eco tap: %s moved from %s to %s, %s at %.1f ps" $name [$home getName] [$choice getName] [get_full_name $port] $best]
+        incr moved_taps
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+}
+puts "eco tap: $moved_taps loads moved up their trees"
+
+# Read the extraction again without the nets that these edits changed, which keep their placement estimates: the
+# resizer stops on a net estimated alone after the extraction (EST-0104).
+if {[llength $stale_nets] || $estimated_alone} {
+  set names [open $results/5_4_eco_stale_nets.txt w]
+  puts $names [join [lsort -unique $stale_nets] \n]
+  close $names
+  exec python3 $::env(DMAP_ROOT)/flow/spef_without.py $extraction $results/5_4_eco_kept.spef $results/5_4_eco_stale_nets.txt >@ stdout
+  estimate_parasitics -placement
+  read_corners $results/5_4_eco_kept.spef
+  report_state 5_4_eco_edited
+}
+
+# 2. Slew and capacitance. The scan controls are held by case analysis in both modes, which takes their nets out of
 # repair; without it the scan-enable tree is repaired too (its leaves spread over up to 410 um, with slews of 1.6 ns).
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# 2. Clock nets: sign-off limits the clock slew at the typical corner to 60 ps, and repair_design leaves clock nets
+# 3. Clock nets: sign-off limits the clock slew at the typical corner to 60 ps, and repair_design leaves clock nets
 # alone. The pin property gives the worst corner (slow), which reads about 15% above typical, so the driver of every
 # clock pin over 55 ps at the slow corner takes the next size of its family, for up to three rounds. The tone buffer's
 # bank gates (ICGx1 from the RTL) drive their macros' clock pins directly and need several sizes.
@@ -65,10 +197,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# 3. Setup at the slow corner, functional mode
+# 4. Setup at the slow corner, functional mode
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -max_iterations $::env(DMAP_ECO_ITERATIONS) -verbose
 
-# 4. Hold in both modes, by delay cells
+# 5. Hold in both modes, by delay cells
 unset_dont_use $::env(DMAP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 set_case_analysis 1 [get_ports {scan_en scan_mode}]

@@ -274,3 +274,24 @@ foreach line $lines {
   puts $report [join $line " "]
 }
 close $report
+
+# Buffer each scan input at its port. buffer_ports ran at placement, when the scan inputs had no load, so a chain's
+# first SI would otherwise hang on the port directly: sign-off wants a buffer after every input, and the hold delay
+# that the shift path needs has no cell to go in. The fan-out trees' legalization places the new buffers.
+estimate_parasitics -placement
+set scan_port_buffers 0
+foreach chain [lsort -integer [dict keys $orders]] {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name scan_in_${chain}_port_buffer -net_name scan_in_${chain}_buffered
+    incr scan_port_buffers
+  }
+}
+puts "scan: $scan_port_buffers scan inputs buffered at their ports"
