@@ -239,6 +239,7 @@ module dmap
   dmap_input u_input (
     .clk                 (clk_core),
     .reset               (core_reset),
+    .ports_open          (ports_open),
     .det_valid           (input_det_valid),
     .det_ready           (input_det_ready),
     .det_i               (det_i),
@@ -284,7 +285,7 @@ module dmap
   );
 
   // no transfer while the core is in reset
-  assign det_ready = input_det_ready && ports_open;
+  assign det_ready = input_det_ready;
   assign pil_ready = input_pil_ready && ports_open;
 
   // derotate each lane

@@ -5,6 +5,7 @@ module dmap_input
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     ports_open,
 
   // detector
   input  logic                     det_valid,
@@ -69,14 +70,18 @@ module dmap_input
   logic credit_ok;
   logic sop_ready;
   logic other_ready;
-  logic ready;
+  logic sop_gate;
+  logic other_gate;
   logic accept;
 
   // The choice between two registered flags by det_sop is the only logic
   // between the detector pins and det_ready. It keeps a packet-start beat
-  // waiting without a bubble at every symbol start.
-  assign ready = credit_ok && (det_sop ? sop_ready : other_ready);
-  assign det_ready = ready && !reset;
+  // waiting without a bubble at every symbol start. Both outcomes are formed
+  // ahead of the choice, since the detector's budgets leave about 150 ps from
+  // det_sop to det_ready.
+  assign sop_gate = credit_ok && sop_ready && ports_open && !reset;
+  assign other_gate = credit_ok && other_ready && ports_open && !reset;
+  assign det_ready = det_sop ? sop_gate : other_gate;
   assign accept = det_valid && det_ready;
 
   // track packets and symbols at the pins

@@ -80,6 +80,7 @@ module input_tb;
   dmap_input dut (
     .clk                 (clk),
     .reset               (reset),
+    .ports_open          (1'b1),
     .det_valid           (det_valid),
     .det_ready           (det_ready),
     .det_i               (det_i),
