@@ -139,6 +139,83 @@ if {[info exists ::env(DMAP_ECO_MARKERS)]} {
   }
   puts "eco: [llength $marked] nets at the markers of $::env(DMAP_ECO_MARKERS)"
 }
+
+# Route the nets that pass over a new or moved cell on M1 to M3 again too. The scratch route holds every other net's
+# wires as they are, so a wire over a new cell's pin left shorts that it could not remove (runs/eco_third.rst).
+set covered [dict create]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne $now} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]]
+  }
+}
+set cells [dict create]
+set index 0
+foreach box $boxes {
+  lassign $box x1 y1 x2 y2
+  for {set i [expr {$x1 / 2000}]} {$i <= $x2 / 2000} {incr i} {
+    for {set j [expr {$y1 / 2000}]} {$j <= $y2 / 2000} {incr j} {
+      dict lappend cells $i,$j $index
+    }
+  }
+  incr index
+}
+set low_layers {M1 M2 M3}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched [$net getName]] || ![signal_net $net] || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set hit 0
+  $paths begin $wire
+  while {!$hit && [$paths getNextPath $path]} {
+    while {!$hit && [$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? "NULL" : [$via getBottomLayer]}]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {$layer eq "NULL" || [$layer getName] ni $low_layers} {
+        continue
+      }
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      for {set i [expr {$x1 / 2000}]} {$i <= $x2 / 2000 && !$hit} {incr i} {
+        for {set j [expr {$y1 / 2000}]} {$j <= $y2 / 2000 && !$hit} {incr j} {
+          if {![dict exists $cells $i,$j]} {
+            continue
+          }
+          foreach number [dict get $cells $i,$j] {
+            lassign [lindex $boxes $number] bx1 by1 bx2 by2
+            if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$hit} {
+    dict set covered [$net getName] $net
+  }
+}
+dict for {name net} $covered {
+  dict set touched $name $net
+}
+puts "eco: [dict size $covered] more nets pass over new or moved cells on [join $low_layers {, }]"
+progress "covering nets found"
+
 set destroyed 0
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
