@@ -87,18 +87,18 @@ now indexed by number.
 
 .. table:: Scratch route of cluster 1, 8 threads
 
-   ======  ==========  ==========  ============
-   Pass    Time        Markers     Memory GB
-   ======  ==========  ==========  ============
-   0       7 min 48 s  3,604       12.2
-   1       7 min 57 s  643         12.6
-   2       1 min 37 s  440         12.6
-   3       1 min 3 s   126         12.6
-   4       38 s        101         12.6
-   5       33 s        90          12.6
-   6       25 s        83          12.6
-   7       over 10 min --          39.7
-   ======  ==========  ==========  ============
+   ======  ============  ==========  ============
+   Pass    Time          Markers     Memory GB
+   ======  ============  ==========  ============
+   0       7 min 48 s    3,604       12.2
+   1       7 min 57 s    643         12.6
+   2       1 min 37 s    440         12.6
+   3       1 min 3 s     126         12.6
+   4       38 s          101         12.6
+   5       33 s          90          12.6
+   6       25 s          83          12.6
+   7       over 10 min   --          39.7
+   ======  ============  ==========  ============
 
 Pin access took 1 minute for 215,194 pins. The markers left after pass 6 were mostly shorts
 on M2 (61) and M3 (7), with 9 end-of-line keep-outs on M2. Pass 7 grew to 39.7 GB with 1 GB

@@ -284,11 +284,86 @@ The ``routing`` check of the same run re-checks the routed block tile by tile. I
 written reports for two tiles and their parts (about 17 minutes each) and was still
 running when the session ended, so it gave no verdict.
 
+Full sign-off run
+-----------------
+
+``signoff run signoff/dmap.toml --record -j 8`` then ran on the same final database in
+1 h 6 min (3,955 s), at commit f48da7b. It wrote ``runs/signoff.csv`` and ended ``SIGNOFF FAIL`` for two
+pending rows that nothing failed under any more::
+
+   FAIL  clocks       16 of 17 items passed, 3063 s
+           fail pending/slew/*: nothing fails under the pending row dmap:clocks:slew/*: remove the row
+   FAIL  routing      5 of 6 items passed, 3910 s
+           fail pending/rules/*: nothing fails under the pending row dmap:routing:rules/*: remove the row
+   SIGNOFF FAIL dmap (not signed off): 24 passed; failed: routing, clocks; open: slack, electrical
+
+Both rows are removed. Every other check passed, and ``slack`` and ``electrical`` failed
+exactly as in the partial run above. The scripted clock tree meets the clock slew limit
+(the second layout read 96.9 ps on 43 pins), and routing, DRC and LVS are clean:
+
+.. table:: Checks of the full run that the partial run did not make
+
+   ===========  ==========================================================================
+   Check        Result
+   ===========  ==========================================================================
+   clocks       slew at TT 39.0 ps at most (limit 60 ps), port skew within limits at SS,
+                TT and FF for both clocks
+   routing      0 rule violations, 0 of 144,667 signal nets open, 0 shorts, nothing above M7
+   drc          0 violations on 124 of the die's 616 windows (the deck's default draw)
+   lvs          0 shorts, 0 opens, every port labelled on its pin (traced metal, since the
+                kit has no LVS deck)
+   ir           1.14% on VDD and 1.04% on VSS (limit 2%), an estimate, since the macros'
+                power comes from their typical-only view
+   power        89.0 mW on the workload at TT, 30.8 mW of it in the macros (estimate)
+   function     design, bench, coverage, mutants, gatesim, equiv, rtl, structure and
+                crossings pass on the RTL of 8a5acfc
+   ===========  ==========================================================================
+
+Views, stack and flat timing
+----------------------------
+
+``make views`` wrote the abstract, the SPEF and one Liberty view a corner, each in its own
+session, and the written SDC of each mode matched its sources within 0.1 ps
+(``scripts/check_sdc.sh``). ``make stack`` built the column from them: 1,245 port nets
+routed with no router marker, and no pin of the 312 seam nets apart. ``signoff`` on the
+stack, every layout and timing check without ``drc`` (``-j 4``, 19 min 22 s, most of it LVS)::
+
+   OPEN  parasitics   0 of 3 items passed
+   OPEN  electrical   12 of 13 items passed
+   OPEN  slack        15 of 24 items passed
+           fail output_setup/func/SS: -0.26313 ns (at least 0), u_dmap_0/pil_ready to pil_ready_0; 55 of 672 endpoints miss
+           fail hold/func/SS: -0.19679 ns (at least 0), scan_in_0[5] to u_dmap_0/scan_in[5]; 438 of 546 endpoints miss
+   SIGNOFF PARTIAL dmap_stack (not signed off): 14 passed; open: parasitics, slack, electrical
+
+Routing, clocks, sdc, constrained, exceptions, corners, structure, crossings, macros,
+power, ir, grid, placement and LVS pass. The two 'tool:' rows were tried again with this
+``signoff`` (1.6d) and fail as before: the 312 seam nets have no parasitics, and 1,128
+ports read as unbuffered. The stack's slack items count from its clock pins against views
+that hold each block's insertion, so they read far worse than flat timing.
+
+``scripts/stack_flat_timing.sh`` times the three netlists flat with the block's SPEF and
+compares the views. Flat, at SS (ps)::
+
+   corner  check  group          flat_ps     views_ps    diff_ps
+   slow    setup  pilot            -17.1       -257.3     +240.1
+   slow    setup  north             21.0        -17.3      +38.4
+   slow    setup  all              -24.6       -257.3     +232.7
+   slow    hold   scan             -47.3       -191.7     +144.4
+   fast    hold   detector          -3.9       -126.6     +122.6
+   fast    hold   pilot             -3.6       -127.9     +124.4
+   fast    hold   scan             -31.3       -134.6     +103.3
+
+The column's pass-through (north to south and back, and the seams) meets setup flat with
+21.0 ps to spare, although the block's own pin-to-pin check fails 18 paths. Setup misses
+flat are the block's own (-24.6 ps inside, ``pil_ready`` -17.1 ps). Hold misses at the
+stack's scan inputs (-47.3 ps at SS) and, at FF, at its detector and pilot inputs (-3.9 and
+-3.6 ps); the views read these 100 to 170 ps worse, which is the reference difference
+above.
+
 What was not run
 ----------------
 
-- The repair of the routed block (``make eco-region``), its second route and the final
-  database after it.
-- ``signoff``'s clocks (clock slew at TT), ir, drc, lvs, antenna and the function checks
-  on this layout, and so the full run and ``runs/signoff.csv``.
-- The views, the stack on this block, and the flat stack timing.
+- A repaired layout. The repair's edits were chosen, but their route did not converge
+  (``runs/eco_third.rst``).
+- ``signoff``'s ``drc`` on the stack, and a full ``signoff`` run of the stack, so its rows
+  in ``runs/signoff.csv`` still come from the second layout.

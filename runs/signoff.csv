@@ -1,22 +1,26 @@
 name,figure,value
 dmap,bench_cycles,19803
 dmap,bench_drain_latency,3947
+dmap,bench_modulations_drain_latency,361
+dmap,bench_modulations_split_pairs,0
+dmap,bench_multiru_drain_latency,7881
+dmap,bench_multiru_split_pairs,6188
 dmap,bench_symbol_cycles,3920
 dmap,bench_traffic_end_ns,17646
 dmap,bench_traffic_start_ns,77
-dmap,cell_area_um2,17694.3
+dmap,cell_area_um2,18086.1
 dmap,core_area_um2,57843.8
-dmap,die_area_um2,59078
+dmap,die_area_um2,59080.7
 dmap,excepted_endpoints,6662
 dmap,exceptions,12
-dmap,hold_slack_ns,-0.01907
+dmap,hold_slack_ns,-0.009824
 dmap,max_delays_ns,0.892857
 dmap,period_ns,0.892857
-dmap,power_mw,87.4263
-dmap,setup_slack_ns,-0.130211
-dmap,synth_cells,129691
-dmap,timed_endpoints,69142
-dmap,wire_length_um,1.19853e+06
+dmap,power_mw,89.0207
+dmap,setup_slack_ns,-0.02913
+dmap,synth_cells,132926
+dmap,timed_endpoints,70518
+dmap,wire_length_um,1.15233e+06
 dmap_stack,cell_area_um2,0
 dmap_stack,core_area_um2,177234
 dmap_stack,die_area_um2,177234
