@@ -147,27 +147,36 @@ path.
 
 No cell can stand under a pin over a macro column, and a single wire across a column is
 about 345 um long. The path therefore jogs on M6 in the end band into the centre column,
-runs there on M7 and jogs back at the far end. Each path that jogs gets its own lane,
-three M7 pitches apart, on the side of the column nearer its pins, and the pin farthest
-from the column takes the lane nearest to it. The repeaters are spaced evenly along the
-path, one per ``DMAP_PASSTHROUGH_SPACING`` (140 um), with at least two. That is the
-optimum spacing of the repeater on M7 at SS, derived in ``runs/passthrough.rst``, and
-every path gets three or four repeaters.
+runs there on M7 in a lane of its own and jogs back at the far end. The lanes lie in two
+bands along the column's edges. In a band every third M7 track is open, the two tracks
+between are blocked at global route, and one open track in five is left spare, so any two
+M7 wires in a band stand three pitches apart (``runs/lanes_grt.rst``). No lane or blocked
+track comes within the wide-metal spacing of an M7 supply stripe. A path takes the band on
+the side of its input pin, or of its output pin when the input pin stands over the column,
+and in each band the pin farthest from the column takes the lane nearest to it. The
+repeaters are spaced evenly along the path, one per ``DMAP_PASSTHROUGH_SPACING`` (140 um),
+with at least two. That is the optimum spacing of the repeater on M7 at SS, derived in
+``runs/passthrough.rst``, and every path gets three or four repeaters. A repeater in the
+column stands so that its lane's track passes between its input and output pins.
 
 The repeaters and branch buffers are placed on free sites by the script and marked
 ``FIRM``, and every net of the through path and every cell on it is marked dont-touch.
 ``repair_design`` and ``repair_timing`` then leave the path alone, while the branch net
 stays free for repair. The centre column, the bands and the lanes are found from the
-macro blockages and the pins, so the script needs no change for another outline.
+macro blockages, the tap cells, the supply stripes and the pins, so the script needs no
+change for another outline. It records the bands on the block (``dmap_lane_bands``) for the
+global-route stage.
 
 The placement estimate uses the average resistance of all signal layers (32 ohm/um)
 and reads about 35 ps a stage more than a wire on M7, so judge the pass-through at
-global route. The block's global route sets the double-width rule ``passthrough`` on
-every net between a pass-through input and its output (``widen_passthrough`` in
-``flow/load.tcl``). Before detailed route the rule is taken off, because wide wires
-break the kit's ``RECTONLY`` rule at their vias, and ``lift_passthrough`` routes those
-nets again on M6 and M7 alone while every other net is held out as special and keeps
-its guides. The detailed router then keeps the through wires on M7, with M6 for the
+global route. The global-route stage covers each blocked track of the bands with an M7
+routing blockage one wire wide, which the database keeps for detailed route, and keeps the
+other nets off the bands' M7 while it routes and repairs the block. The pass-through nets
+are routed at the default width: the double-width rule that the clock-tree repair stage
+sets (``widen_passthrough`` in ``flow/load.tcl``) is taken off first, because a wide wire
+on an open track would stand 16 nm from the next blockage and the global router counts it
+as two tracks. ``lift_passthrough`` then routes those nets again on M6 and M7 alone while
+every other net is held out as special and keeps its guides. The detailed router then keeps the through wires on M7, with M6 for the
 jogs. This OpenROAD has no layer range for a single net, which is why the route is
 split in two.
 

@@ -16,24 +16,23 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# global route as the first layout did, the pass-through on its double-width rule
+# global route as the global-route stage does, with the pass-through at the default width and the lane bands, whose
+# blockages the database keeps, reserved for the lanes
+set through [passthrough_nets]
+foreach net $through {
+  $net setNonDefaultRule NULL
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(DMAP_LAYER_ADJUSTMENT)
-widen_passthrough
 pin_access
+set reserved [reserve_lanes]
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_5_eco_route_congestion.rpt -critical_nets_percentage $::env(DMAP_CRITICAL_NETS) -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Take the pass-through rule off before detailed route, as the first layout did, because its wide wires break the
-# kit's RECTONLY rule at every via. The nets then get new guides on M6 and M7 alone.
-set through {}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "passthrough"} {
-    $net setNonDefaultRule NULL
-    lappend through $net
-  }
+# open the lane bands and give the pass-through new guides on M6 and M7 alone
+foreach obstruction $reserved {
+  odb::dbObstruction_destroy $obstruction
 }
 lift_passthrough $through
 

@@ -6,10 +6,39 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
-# route with the platform's adjustment on every signal layer, resistance-aware
+# Block two M7 tracks in three over each lane band, one wire wide and centred on the track. One blockage over two
+# tracks would be wider than the wire, and the kit's spacing table then asks 72 nm beside it, which closes the open
+# track as well.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set half [expr {[$m7 getWidth] / 2}]
+set bands [lane_bands]
+if {![llength $bands]} {
+  error "global route: the block records no lane band"
+}
+foreach band $bands {
+  lassign $band side bottom top open blocked
+  foreach x $blocked {
+    odb::dbObstruction_create $block $m7 [expr {$x - $half}] $bottom [expr {$x + $half}] $top
+  }
+  set edges [lsort -integer [concat $open $blocked]]
+  puts [format "global route: %s lane band %.3f to %.3f um, %d open M7 tracks, %d blocked" $side \
+    [expr {[lindex $edges 0] / $micron}] [expr {[lindex $edges end] / $micron}] [llength $open] [llength $blocked]]
+}
+
+# Take the double-width rule of the clock-tree repair off the pass-through. The rule costs two tracks a wire at
+# global route, and a lane band gives each lane one open track and a spare for every four.
+set through [passthrough_nets]
+foreach net $through {
+  $net setNonDefaultRule NULL
+}
+puts "global route: [llength $through] pass-through nets at the default width"
+
+# route with the platform's adjustment on every signal layer, resistance-aware, and the lane bands kept for the lanes
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(DMAP_LAYER_ADJUSTMENT)
-widen_passthrough
 pin_access
+set reserved [reserve_lanes]
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_grt_congestion.rpt -critical_nets_percentage $::env(DMAP_CRITICAL_NETS) -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -23,22 +52,16 @@ unset_dont_use $::env(DMAP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 set_dont_use $::env(DONT_USE_CELLS)
 global_connect
-widen_passthrough
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 check_placement -verbose
 check_supplies
 
-# Take the pass-through rule off, because its wide wires break the kit's RECTONLY rule at every via, and route the
-# pass-through again on M6 and M7 alone, so that this stage's report times the route that detailed route keeps to.
-set through {}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] eq "passthrough"} {
-    $net setNonDefaultRule NULL
-    lappend through $net
-  }
+# Open the lane bands and route the pass-through again on M6 and M7 alone, so that this stage's report times the
+# route that detailed route keeps to.
+foreach obstruction $reserved {
+  odb::dbObstruction_destroy $obstruction
 }
 lift_passthrough $through
 write_guides $results/route.guide

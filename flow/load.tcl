@@ -178,15 +178,10 @@ proc macro_gap {master} {
   return [expr {max(0, ($spacing - $clearance + $pitch - 1) / $pitch) * $pitch}]
 }
 
-# Give the nets between the pass-through ports double width and spacing. The resistance-aware layer assignment then takes them to M6 and M7, and their resistance halves.
-proc widen_passthrough {} {
+# Find the nets between the pass-through ports. Walk forward from the inputs and back from the outputs through
+# combinational cells. Every AHB port counts, so the request (ahb_* to ahbs_*) is found too.
+proc passthrough_nets {} {
   set block [ord::get_db_block]
-  if {[set rule [$block findNonDefaultRule passthrough]] eq "NULL"} {
-    create_ndr -name passthrough -spacing {*2} -width {*2}
-    set rule [$block findNonDefaultRule passthrough]
-  }
-
-  # Walk forward from the inputs and back from the outputs through combinational cells. Every AHB port counts, so the request (ahb_* to ahbs_*) is found too.
   set sequential {DFF|SDF|ICG|DHL|DLL|fakeram}
   foreach direction {INPUT OUTPUT} {
     set reached($direction) [dict create]
@@ -226,21 +221,58 @@ proc widen_passthrough {} {
       set front $next
     }
   }
-
-  set count 0
+  set nets {}
   dict for {name net} $reached(INPUT) {
     if {[dict exists $reached(OUTPUT) $name]} {
-      $net setNonDefaultRule $rule
-      incr count
+      lappend nets $net
     }
   }
-  puts "passthrough: $count nets on the double-width rule"
+  return $nets
+}
+
+# Give the pass-through nets double width and spacing. The resistance-aware layer assignment then takes them to M6 and M7, and their resistance halves.
+proc widen_passthrough {} {
+  set block [ord::get_db_block]
+  if {[set rule [$block findNonDefaultRule passthrough]] eq "NULL"} {
+    create_ndr -name passthrough -spacing {*2} -width {*2}
+    set rule [$block findNonDefaultRule passthrough]
+  }
+  set nets [passthrough_nets]
+  foreach net $nets {
+    $net setNonDefaultRule $rule
+  }
+  puts "passthrough: [llength $nets] nets on the double-width rule"
+}
+
+# The lane bands that flow/passthrough.tcl records on the block: side, bottom, top, open and blocked M7 track x.
+proc lane_bands {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] dmap_lane_bands]
+  return [expr {$property eq "NULL" ? {} : [$property getValue]}]
+}
+
+# Cover every lane band on M7 for the global route of the other nets, so that the bands' open tracks are left to
+# the lanes. Remove the returned obstructions before the pass-through is routed.
+proc reserve_lanes {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set half [expr {[$layer getWidth] / 2}]
+  set reserved {}
+  foreach band [lane_bands] {
+    lassign $band side bottom top open blocked
+    set edges [lsort -integer [concat $open $blocked]]
+    lappend reserved [odb::dbObstruction_create $block $layer [expr {[lindex $edges 0] - $half}] $bottom \
+      [expr {[lindex $edges end] + $half}] $top]
+  }
+  puts "passthrough: [llength $reserved] lane bands reserved on M7"
+  return $reserved
 }
 
 # Route the pass-through nets again on M6 and M7 alone, ahead of detailed route. This OpenROAD has no layer range for one net, so every other net is held out as special for this route and keeps its guides. The layer adjustment on M6 and M7 stands in for the held nets' wires there.
+# Inside the lane bands, which the other nets were kept out of, M7 keeps its open tracks whole, because the lanes
+# fill them. Region adjustments last for the session, so this is the session's last global route.
 proc lift_passthrough {nets} {
   if {![llength $nets]} {
-    error "passthrough: no net carries the pass-through rule"
+    error "passthrough: no pass-through net given"
   }
   set block [ord::get_db_block]
   set through [dict create]
@@ -254,7 +286,28 @@ proc lift_passthrough {nets} {
       lappend held $net
     }
   }
-  set_global_routing_layer_adjustment M6-M7 $::env(DMAP_PASSTHROUGH_ADJUSTMENT)
+  set adjustment $::env(DMAP_PASSTHROUGH_ADJUSTMENT)
+  set bands [lane_bands]
+  if {[llength $bands]} {
+    set_global_routing_layer_adjustment M6 $adjustment
+    set_global_routing_layer_adjustment M7 0
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    set left [$die xMin]
+    foreach band [lsort -integer -index {3 0} $bands] {
+      lassign $band side bottom top open blocked
+      set edges [lsort -integer [concat $open $blocked]]
+      if {[lindex $edges 0] > $left} {
+        set_global_routing_region_adjustment [list [expr {$left / $micron}] [expr {[$die yMin] / $micron}] \
+          [expr {[lindex $edges 0] / $micron}] [expr {[$die yMax] / $micron}]] -layer M7 -adjustment $adjustment
+      }
+      set left [lindex $edges end]
+    }
+    set_global_routing_region_adjustment [list [expr {$left / $micron}] [expr {[$die yMin] / $micron}] \
+      [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]] -layer M7 -adjustment $adjustment
+  } else {
+    set_global_routing_layer_adjustment M6-M7 $adjustment
+  }
   set_routing_layers -signal M6-M7
   global_route -congestion_iterations 100
   foreach net $held {

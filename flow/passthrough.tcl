@@ -98,38 +98,6 @@ puts [format "passthrough: centre column %.3f to %.3f um, bands below %.3f and a
   [expr {$column_left / double($micron)}] [expr {$column_right / double($micron)}] \
   [expr {$band_bottom / double($micron)}] [expr {$band_top / double($micron)}]]
 
-# Give each path that jogs into the column its own lane, three M7 pitches apart, so that the repeaters of one stage stand side by side. The pin farthest from the column takes the nearest lane, which keeps the longest jog short.
-set lane_pitch [expr {3 * [[[ord::get_db_tech] findLayer M7] getPitch]}]
-set margin [expr {2 * $micron}]
-set west {}
-set east {}
-foreach pair $pairs {
-  lassign $pair input output
-  set xs [[$input getBBox] xCenter]
-  set xt [[$output getBBox] xCenter]
-  set inside_source [expr {$xs >= $column_left + $margin && $xs <= $column_right - $margin}]
-  set inside_sink [expr {$xt >= $column_left + $margin && $xt <= $column_right - $margin}]
-  if {$inside_source} {
-    dict set lane [$output getName] $xs
-  } elseif {$inside_sink} {
-    dict set lane [$output getName] $xt
-  } elseif {$xs < $middle} {
-    lappend west [list $xs [$output getName]]
-  } else {
-    lappend east [list $xs [$output getName]]
-  }
-}
-set rank 0
-foreach entry [lsort -real -index 0 $west] {
-  dict set lane [lindex $entry 1] [expr {$column_left + $margin + $rank * $lane_pitch}]
-  incr rank
-}
-set rank 0
-foreach entry [lsort -real -decreasing -index 0 $east] {
-  dict set lane [lindex $entry 1] [expr {$column_right - $margin - $rank * $lane_pitch}]
-  incr rank
-}
-
 # collect the fixed cells of every row, which the repeaters must not overlap
 set rows {}
 foreach row [$block getRows] {
@@ -144,8 +112,156 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Put a cell on the free site nearest to a point, over the nearest rows, and fix it there.
-proc place_fixed {inst x y} {
+# find the M7 tracks of the column that a lane can take
+set m7 [[ord::get_db_tech] findLayer M7]
+set pitch [$m7 getPitch]
+set tracks [[$block findTrackGrid $m7] getGridX]
+proc pin_boxes {master name} {
+  set boxes {}
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    lappend boxes {*}[$mpin getGeometry]
+  }
+  return $boxes
+}
+set input_right [tcl::mathfunc::max {*}[lmap box [pin_boxes $repeater_master [signal_pin $repeater_master INPUT]] {$box xMax}]]
+set output_left [tcl::mathfunc::min {*}[lmap box [pin_boxes $repeater_master [signal_pin $repeater_master OUTPUT]] {$box xMin}]]
+set repeater_width [$repeater_master getWidth]
+
+# Put the lane's track midway between the repeater's input and output pins. Both ends of a stage then reach their
+# own track first, and the next lanes' tracks, one lane pitch to either side, lie beyond the pins.
+set track_offset [expr {($input_right + $output_left) / 2}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+if {($output_left - $input_right + $site_width) / 2 >= 3 * $pitch} {
+  error "passthrough: the pins of [$repeater_master getName] stand too far apart for a lane pitch of three tracks"
+}
+
+# A wire must keep the wide-metal spacing from an M7 supply stripe, so no lane or blocked track comes that close.
+set keepouts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set wide_spacing [$m7 getSpacing [expr {min([$wire getDX], [$wire getDY])}] [expr {max([$wire getDX], [$wire getDY])}]]
+      set clearance [expr {$wide_spacing + [$m7 getWidth] / 2}]
+      lappend keepouts [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
+    }
+  }
+}
+proc clear_of_stripes {x} {
+  foreach keepout $::keepouts {
+    if {$x > [lindex $keepout 0] && $x < [lindex $keepout 1]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# keep the repeaters clear of the tap cells along the column's edges
+set inner_left $column_left
+set inner_right $column_right
+dict for {row_y spans} $taken {
+  foreach span $spans {
+    lassign $span left right
+    if {$left < $column_left + $repeater_width && $right > $column_left} {
+      set inner_left [expr {max($inner_left, $right)}]
+    }
+    if {$right > $column_right - $repeater_width && $left < $column_right} {
+      set inner_right [expr {min($inner_right, $left)}]
+    }
+  }
+}
+
+# split the usable tracks into runs between the stripes
+set runs {}
+set run {}
+for {set index 0} {$index < [llength $tracks]} {incr index} {
+  set x [lindex $tracks $index]
+  if {$x - $track_offset >= $inner_left && $x - $track_offset + $repeater_width <= $inner_right && [clear_of_stripes $x]} {
+    lappend run $x
+  } elseif {[llength $run]} {
+    lappend runs $run
+    set run {}
+  }
+}
+if {[llength $run]} {
+  lappend runs $run
+}
+
+# Lanes fill a band of open tracks, every third track of each run counted from the column's edge, with one
+# spare open track after every four lanes for the router. The pin farthest from the column takes the nearest lane,
+# which keeps the longest jog short. A path whose input pin stands over the column takes the band on the side of
+# its output pin, where the lane lies between its pins and adds no length.
+set west {}
+set east {}
+foreach pair $pairs {
+  lassign $pair input output
+  set xs [[$input getBBox] xCenter]
+  set xt [[$output getBBox] xCenter]
+  set side_x [expr {$xs > $column_left && $xs < $column_right ? $xt : $xs}]
+  if {$side_x < $middle} {
+    lappend west [list $xs [$output getName]]
+  } else {
+    lappend east [list $xs [$output getName]]
+  }
+}
+set lanes_per_spare 4
+set bands {}
+set west_open {}
+set east_open {}
+foreach side {west east} {
+  set paths [expr {$side eq "west" ? [lsort -real -index 0 $west] : [lsort -real -decreasing -index 0 $east]}]
+  set side_runs [expr {$side eq "west" ? $runs : [lreverse [lmap run $runs {lreverse $run}]]}]
+  set open {}
+  set slot 0
+  set rank 0
+  foreach run $side_runs {
+    for {set index 0} {$index < [llength $run] && $rank < [llength $paths]} {incr index 3} {
+      set x [lindex $run $index]
+      lappend open $x
+      if {$slot % ($lanes_per_spare + 1) != $lanes_per_spare} {
+        dict set lane [lindex $paths $rank 1] $x
+        incr rank
+      }
+      incr slot
+    }
+  }
+  if {$rank < [llength $paths]} {
+    error "passthrough: the column has open tracks for $rank of the [llength $paths] $side lanes"
+  }
+  set ${side}_open $open
+
+  # block the two tracks on either side of every open track, except where a stripe stands
+  set blocked {}
+  foreach x $open {
+    foreach step {-2 -1 1 2} {
+      set neighbour [expr {$x + $step * $pitch}]
+      if {[lsearch -exact -integer $open $neighbour] < 0 && [clear_of_stripes $neighbour]} {
+        lappend blocked $neighbour
+      }
+    }
+  }
+  set blocked [lsort -unique -integer $blocked]
+  lappend bands [list $side [$core yMin] [$core yMax] [lsort -integer $open] $blocked]
+  set edges [lsort -integer [concat $open $blocked]]
+  puts [format "passthrough: %s lane band %.3f to %.3f um, %d lanes on %d open M7 tracks, %d tracks blocked" $side \
+    [expr {[lindex $edges 0] / double($micron)}] [expr {[lindex $edges end] / double($micron)}] [llength $paths] \
+    [llength $open] [llength $blocked]]
+}
+if {[lindex [lsort -integer $west_open] end] + 3 * $pitch > [lindex [lsort -integer $east_open] 0]} {
+  error "passthrough: the west and east lane bands overlap"
+}
+
+# Record the bands for the global-route stage, which blocks their tracks: side, bottom, top, open and blocked track x.
+odb::dbStringProperty_create $block dmap_lane_bands $bands
+
+# Put a cell on the free site nearest to a point, over the nearest rows, and fix it there. With steps 1 the cell
+# keeps the site nearest to the point and moves between rows alone.
+proc place_fixed {inst x y {steps 400}} {
   global rows taken
   set width [[$inst getMaster] getWidth]
   set best ""
@@ -155,7 +271,7 @@ proc place_fixed {inst x y} {
       break
     }
     set start [expr {$row_left + round(double($x - $width / 2 - $row_left) / $site) * $site}]
-    for {set step 0} {$step < 400} {incr step} {
+    for {set step 0} {$step < $steps} {incr step} {
       set found ""
       foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
         if {$left < $row_left || $left + $width > $row_right} {
@@ -220,6 +336,8 @@ set branches 0
 set longest 0
 set worst_offset 0
 set worst_cell ""
+set track_low $repeater_width
+set track_high 0
 foreach pair $pairs {
   lassign $pair input output chain nets
   set name [clean_name [$output getName]]
@@ -294,7 +412,14 @@ foreach pair $pairs {
     set driven [expr {$index == $count - 1 ? $out_net : [odb::dbNet_create $block ${name}_stage[expr {$index + 1}]]}]
     [$repeater findITerm $repeater_out] connect $driven
     lassign [point_along $corners [expr {$index * $length / $count}]] x y
-    set offset [place_fixed $repeater $x $y]
+    if {$x == $column_x} {
+      set offset [place_fixed $repeater [expr {$x - $track_offset + $repeater_width / 2}] $y 1]
+      set track [expr {$column_x - [lindex [$repeater getLocation] 0]}]
+      set track_low [expr {min($track_low, $track)}]
+      set track_high [expr {max($track_high, $track)}]
+    } else {
+      set offset [place_fixed $repeater $x $y]
+    }
     if {$offset > $worst_offset} {
       set worst_offset $offset
       set worst_cell [$repeater getName]
@@ -311,3 +436,6 @@ foreach pair $pairs {
 puts [format "passthrough: %d repeaters (%s), %d branch buffers (%s), longest segment %.1f um, largest offset from the plan %.1f um (%s)" \
   $repeaters [$repeater_master getName] $branches [$branch_master getName] [expr {$longest / $micron}] [expr {$worst_offset / double($micron)}] \
   $worst_cell]
+puts [format "passthrough: lane track %.3f to %.3f um right of each lane repeater's origin, between its pins at %.3f and %.3f um" \
+  [expr {$track_low / double($micron)}] [expr {$track_high / double($micron)}] [expr {$input_right / double($micron)}] \
+  [expr {$output_left / double($micron)}]]
