@@ -135,14 +135,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(BUILD)/dmap/objects
 	test -s $@
 
-# block picture for the README
+# block picture for the README; PICTURE_WINDOW (left bottom right top in um) also draws that window track by track
 PICTURE_DB ?= $(RESULTS)/6_final.odb
+PICTURE_WINDOW ?=
 PYTHON_EXE ?= /opt/eda/bin/python3
 picture: $(REPORTS)/block.png
 $(REPORTS)/block.png: $(PICTURE_DB) $(call src,flow/block_picture.tcl flow/block_picture.py)
 	mkdir -p $(REPORTS)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(REPORTS)/block_boxes.txt openroad -no_init -no_splash -exit -threads 1 flow/block_picture.tcl
 	$(PYTHON_EXE) flow/block_picture.py $(REPORTS)/block_boxes.txt $@
+	$(if $(PICTURE_WINDOW),$(PYTHON_EXE) flow/block_picture.py $(REPORTS)/block_boxes.txt $(REPORTS)/block_window.png 1600 "$(PICTURE_WINDOW)")
 
 # floorplan and scan rules on the placed database
 CHECK_PLACED ?= $(RESULTS)/3_4_place_dp.odb

@@ -43,9 +43,97 @@ def square(box, size):
     return db.DBox(x - size / 2, y - size / 2, x + size / 2, y + size / 2)
 
 
+def render(layout, top, layers, image_file, width, frame):
+    """Render a layout with one solid, hatched or empty colour per layer."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    hatch = view.add_stipple("hatch", [0x11, 0x22, 0x44, 0x88, 0x11, 0x22, 0x44, 0x88], 8)
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for entry_layer, name, colour, fill, frame_colour, line in layers:
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(entry_layer).layer}/0"
+        properties.name = name
+        properties.fill_color = colour
+        properties.frame_color = frame_colour
+        properties.dither_pattern = {True: 0, False: 1, "hatch": hatch}[fill]
+        properties.width = line
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    height = int(width * frame.height() / frame.width())
+    view.save_image_with_options(image_file, width, height, 0, 3, 0, frame, False)
+    print(f"block_picture: {image_file}, {width} x {height} pixels")
+
+
+def window_picture(records, source, window, image_file, width):
+    """Draw a window of the block at the scale of single tracks: M7 blockages and stripes, the pass-through's
+    repeaters and its guides on M6 and M7."""
+    left, bottom, right, top_edge = window
+    clip = db.DBox(left, bottom, right, top_edge)
+    text_size = (right - left) / 70
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("window")
+    layers = []
+
+    def layer(name, colour, fill=True, frame=None):
+        index = layout.layer(len(layers) + 1, 0, name)
+        layers.append((index, name, colour, fill, colour if frame is None else frame, 1))
+        return index
+
+    def insert(target, box):
+        box = db.DBox(*box)
+        if box.overlaps(clip):
+            top.shapes(target).insert(box & clip)
+
+    entries = [
+        ("cell", "standard cells", 0xe4e4e4, True),
+        ("macro", "SRAM macros", MACRO, True),
+        ("stripe", "M7 supply stripes", 0x202020, True),
+        ("blockage", "M7 routing blockages", 0x909090, True),
+        ("guide M6", "pass-through guides, M6", 0xe07000, "hatch"),
+        ("guide M7", "pass-through guides, M7", 0x0030e0, "hatch"),
+        ("repeater", "pass-through repeaters", 0x00a040, True),
+    ]
+    targets = {key: layer(label, colour, fill) for key, label, colour, fill in entries}
+    counts = {key: 0 for key in targets}
+    for kind, box, extra in records:
+        key = f"{kind} {extra}" if kind == "guide" else kind
+        if key == "blockage M7":
+            key = "blockage"
+        if key in targets and db.DBox(*box).overlaps(clip):
+            insert(targets[key], box)
+            counts[key] += 1
+    print("block_picture: window " + ", ".join(f"{count} {key}" for key, count in counts.items()))
+    if not counts["blockage"] or not counts["repeater"]:
+        sys.exit(f"block_picture: the window {window} holds no M7 blockage or no repeater")
+
+    # write the title above and the legend below in KLayout's stroke font
+    text_layer = layer("text", TEXT)
+    font = db.TextGenerator.default_generator()
+
+    def write(text, x, y):
+        top.shapes(text_layer).insert(font.text(text, layout.dbu, text_size).moved(int(round(x / layout.dbu)),
+                                                                                   int(round(y / layout.dbu))))
+
+    write(f"dmap {source}, x {left:.1f} to {right:.1f} um, y {bottom:.1f} to {top_edge:.1f} um", left,
+          top_edge + text_size)
+    columns = 4
+    column_width = (right - left) / columns
+    for index, (key, label, *_) in enumerate(entries):
+        x = left + (index % columns) * column_width
+        y = bottom - 2.2 * text_size - (index // columns) * 1.8 * text_size
+        top.shapes(targets[key]).insert(db.DBox(x, y, x + 1.5 * text_size, y + text_size))
+        write(label, x + 2 * text_size, y)
+    render(layout, top, layers, image_file, width, top.dbbox().enlarged(text_size, text_size))
+
+
 def main():
     boxes_file, image_file = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+    window = [float(value) for value in sys.argv[4].split()] if len(sys.argv) > 4 else None
 
     # read the dump
     die = None
@@ -56,6 +144,7 @@ def main():
     branches = []
     lines = {"clock": [], "passthrough": []}
     routed = {"wire": 0, "flight": 0}
+    records = []
     for line in open(boxes_file):
         kind, *fields = line.split()
         if kind == "die":
@@ -76,6 +165,12 @@ def main():
         elif kind in ("wire", "flight"):
             lines[fields[0]].append([float(value) for value in fields[1:5]])
             routed[kind] += 1
+        if kind in ("cell", "macro", "repeater", "branch", "blockage", "stripe", "guide"):
+            records.append(("repeater" if kind == "branch" else kind, [float(value) for value in fields[:4]],
+                            fields[4] if kind in ("blockage", "guide") else ""))
+    if window:
+        window_picture(records, source, window, image_file, width)
+        return
     if die is None or not macros or "trunk" not in clock or not repeaters or not lines["clock"] or not lines["passthrough"]:
         sys.exit(f"block_picture: {boxes_file} lacks the die, macros, clock trunk or pass-through")
     print(f"block_picture: {sum(map(len, cells.values()))} cells, {len(macros)} macros, "
@@ -175,28 +270,7 @@ def main():
             top.shapes(through_layer).insert(square([x, y, x + 8, y + TEXT_SIZE], REPEATER_MARK))
         write(label, x + 11, y)
 
-    # render with one solid colour per layer
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    hatch = view.add_stipple("hatch", [0x11, 0x22, 0x44, 0x88, 0x11, 0x22, 0x44, 0x88], 8)
-    view.show_layout(layout, False)
-    view.clear_layers()
-    for entry_layer, name, colour, fill, frame, line in layers:
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(entry_layer).layer}/0"
-        properties.name = name
-        properties.fill_color = colour
-        properties.frame_color = frame
-        properties.dither_pattern = {True: 0, False: 1, "hatch": hatch}[fill]
-        properties.width = line
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    frame = top.dbbox().enlarged(4, 4)
-    height = int(width * frame.height() / frame.width())
-    view.save_image_with_options(image_file, width, height, 0, 3, 0, frame, False)
-    print(f"block_picture: {image_file}, {width} x {height} pixels")
+    render(layout, top, layers, image_file, width, top.dbbox().enlarged(4, 4))
 
 
 if __name__ == "__main__":

@@ -246,5 +246,41 @@ foreach {class nets} [list clock $trunk_nets passthrough $through_nets] {
   }
   puts "picture: $class nets [dict get $tally routed] routed, [dict get $tally flight] drawn from driver to loads, [dict get $tally open] without a driver, $lines lines"
 }
+# write the M6 and M7 routing blockages and supply stripes, and the pass-through's guides there where it has no wire
+set blockages 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] in {M6 M7}} {
+    puts $channel "blockage [box_text $box] [[$box getTechLayer] getName]"
+    incr blockages
+  }
+}
+set stripes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+        puts $channel "stripe [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]] M7"
+        incr stripes
+      }
+    }
+  }
+}
+set guides 0
+foreach net $through_nets {
+  if {[$net getWire] ne "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] in {M6 M7}} {
+      puts $channel "guide [box_text [$guide getBox]] [[$guide getLayer] getName]"
+      incr guides
+    }
+  }
+}
+puts "picture: $blockages M6 and M7 blockages, $stripes M7 stripes, $guides pass-through guides on M6 and M7"
 close $channel
 puts "picture: boxes written to $output"

@@ -7,7 +7,7 @@ uncertainty. WNS and TNS are setup in mode ``func``. Hold is the worst hold slac
 ideal clocks, before any hold repair. Overflow is that of global placement. The
 ``route_first`` and ``route_second`` rows are the exception: their figures are at global
 route, with propagated clocks and global-route parasitics, and hold after repair. ``place_fourth`` and
-``place_fence`` ran on 4 threads. The row ``route_second, routed`` gives ``signoff``'s figures at SS on the routed block (extracted parasitics; hold at SS) and the router's markers as DRC. The row ``eco_first, repair`` gives the repair stage's figures on the routed block, worst over SS, TT and FF, with the extraction for unchanged nets and placement estimates for the nets it changed, before the block is routed again. The row ``fanout_trees, netlist 7`` has propagated clocks, worst over SS, TT and FF, and hold after repair. The rows ``passthrough`` and ``clock_tree`` are the stage reports of those records, the latter worst over SS and FF after hold repair, on 4 threads. The row ``route_third, netlist 9`` is a fresh session on the saved global route with the fitted layer RC, on 10 threads, and its overflow is that of the global route. The row ``route_third, routed`` gives ``signoff``'s setup and hold at SS on the routed third layout before any post-route repair, and the router's markers as DRC. The row ``macro_access, test case`` gives the router's markers of the two-slot test case with the macros apart (two with the columns closed). Area is the standard-cell area at the stage
+``place_fence`` ran on 4 threads. The row ``route_second, routed`` gives ``signoff``'s figures at SS on the routed block (extracted parasitics; hold at SS) and the router's markers as DRC. The row ``eco_first, repair`` gives the repair stage's figures on the routed block, worst over SS, TT and FF, with the extraction for unchanged nets and placement estimates for the nets it changed, before the block is routed again. The row ``fanout_trees, netlist 7`` has propagated clocks, worst over SS, TT and FF, and hold after repair. The rows ``passthrough`` and ``clock_tree`` are the stage reports of those records, the latter worst over SS and FF after hold repair, on 4 threads. The row ``route_third, netlist 9`` is a fresh session on the saved global route with the fitted layer RC, on 10 threads, and its overflow is that of the global route. The row ``lanes_grt, netlist 9`` is read the same way as ``route_third, netlist 9``, on 4 threads. The row ``route_third, routed`` gives ``signoff``'s setup and hold at SS on the routed third layout before any post-route repair, and the router's markers as DRC. The row ``macro_access, test case`` gives the router's markers of the two-slot test case with the macros apart (two with the columns closed). Area is the standard-cell area at the stage
 reached, without taps and macros. The netlists are listed in ``synth_first.rst``.
 
 .. table:: Runs
@@ -34,6 +34,7 @@ reached, without taps and macros. The netlists are listed in ``synth_first.rst``
    macro_access, test case   detailed route      --        --          --       --        0    --
    route_third, netlist 9    global route        -24.2     -198        6.7      0         --   --
    route_third, routed       GDS                 -24.6     -290        -9.8     --        0    --
+   lanes_grt, netlist 9      global route        -27.4     -83         9.1      0         --   --
    ========================  ==================  ========  ==========  =======  ========  ===  ========
 
 The records:
@@ -88,3 +89,6 @@ The records:
   with its picture ``route_third.png``.
 - ``eco_incremental.rst``: a trial of a small ECO on the routed second layout with only the
   changed nets left to route; the incremental global route works, the detailed route does not.
+- ``lanes_grt.rst``: the pass-through in two lane bands of the column, every third M7 track
+  open between one-wire blockages, on the third layout's netlist through global route, with the
+  pictures ``lanes_grt.png`` and ``lanes_grt_close.png``.
