@@ -324,7 +324,16 @@ Views, stack and flat timing
 
 ``make views`` wrote the abstract, the SPEF and one Liberty view a corner, each in its own
 session, and the written SDC of each mode matched its sources within 0.1 ps
-(``scripts/check_sdc.sh``). ``make stack`` built the column from them: 1,245 port nets
+(``scripts/check_sdc.sh``). ``scripts/check_views.sh`` then timed the views against the
+block at each corner. Every interface arc but a few pass-through arcs lies within 3% or
+10 ps on both sides::
+
+   FAIL views ss late: 2 of 1022 arcs outside 3% or 10 ps, worst -10.6 ps at through_late {ahbs_hrdata[9]>ahbn_hrdata[9]} - rise
+   FAIL views tt late: 6 of 1022 arcs outside 3% or 10 ps, worst -10.8 ps at through_late {ahbs_hrdata[9]>ahbn_hrdata[9]} - rise
+   FAIL views ff late: 10 of 1022 arcs outside 3% or 10 ps, worst -11.1 ps at through_late {ahbs_hrdata[9]>ahbn_hrdata[9]} - rise
+
+The early side gives the same arcs and figures. Why these through arcs differ by just over
+10 ps was not traced. ``make stack`` built the column from them: 1,245 port nets
 routed with no router marker, and no pin of the 312 seam nets apart. ``signoff`` on the
 stack, every layout and timing check without ``drc`` (``-j 4``, 19 min 22 s, most of it LVS)::
 
