@@ -45,9 +45,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# repair with the routed parasitics, then route the changed nets
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp -skip_buffer_removal
+# Repair with the routed parasitics, then route the changed nets. The estimate reads lighter than the extraction:
+# on the routed third layout sign-off found 722 pins over the slew limit at SS, up to 286 ps against 227 (26% over),
+# where this stage's repair had left none, and an electrical repair with 10% margins on the extraction left one pin.
+# The stage therefore repairs slew and capacitance to DMAP_GRT_ELECTRICAL_MARGIN percent under the limits, and setup
+# to DMAP_GRT_SETUP_MARGIN ps, the margin that covers 90% of register-to-register endpoints with the fitted layer RC
+# (runs/grt_calibration.rst, setup margin at global route). The pass-through is not repaired here.
+repair_design -slew_margin $::env(DMAP_GRT_ELECTRICAL_MARGIN) -cap_margin $::env(DMAP_GRT_ELECTRICAL_MARGIN)
+repair_timing -setup -setup_margin $::env(DMAP_GRT_SETUP_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp -skip_buffer_removal
 unset_dont_use $::env(DMAP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
 set_dont_use $::env(DONT_USE_CELLS)
