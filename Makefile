@@ -81,7 +81,7 @@ $(REPORTS)/3_4_place_dp.png: $(RESULTS)/3_4_place_dp.odb $(call src,flow/placeme
 cts: $(RESULTS)/4_3_shift_hold.odb
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_place_dp.odb $(call src,flow/cts.tcl flow/clock_tree.tcl flow/clock_gates.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,4_1_cts,cts.tcl)
-$(RESULTS)/4_1_scan.odb: $(RESULTS)/4_1_cts.odb $(call src,flow/scan_chains.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl $(SDC) $(SETTINGS))
+$(RESULTS)/4_1_scan.odb: $(RESULTS)/4_1_cts.odb $(call src,flow/scan_chains.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,4_1_scan,scan_chains.tcl)
 $(RESULTS)/4_2_cts_repair.odb: $(RESULTS)/4_1_scan.odb $(call src,flow/cts_repair.tcl flow/timing_report.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,4_2_cts_repair,cts_repair.tcl)
@@ -110,7 +110,7 @@ $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_
 # window around it, with the wiring spliced back (runs/eco_incremental.rst).
 ECO_LIST := $(RESULTS)/5_4_eco_list.tcl
 ECO_SCRATCH := $(BUILD)/dmap/eco_region
-$(ECO_LIST): $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_record_edits.tcl flow/eco_repair_edits.tcl $(SDC) $(SETTINGS))
+$(ECO_LIST): $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_record_edits.tcl flow/eco_repair_edits.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_4_eco_list,eco_record_edits.tcl) DMAP_ECO_EDITS=$(CURDIR)/flow/eco_repair_edits.tcl DMAP_ECO_LIST=$@.part
 	mv $@.part $@
 $(RESULTS)/5_4_eco_incremental.odb: $(ECO_LIST) $(call src,flow/eco_incremental.tcl $(SETTINGS))

@@ -296,6 +296,16 @@ repair_design
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 
+# An output behind a tree waits for every level of it (pil_ready behind the reset tree missed its budget by 24.0 ps
+# on the routed third layout), so a tree-driven load on an output's worst path in mode func moves up its tree while
+# the port has less than 40 ps of setup slack: the margin that covers 90% of port endpoints from the global-route
+# estimate to the extraction with the flow's settings (runs/grt_calibration.rst).
+source $::env(DMAP_ROOT)/flow/tree_taps.tcl
+set_case_analysis 0 $scan_controls
+lift_tree_taps 40 "fanout tap"
+unset_case_analysis $scan_controls
+estimate_parasitics -placement
+
 # size every buffer of the trees again, those of the repair too
 set tree_buffers {}
 dict for {name entry} $roots {
