@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-# Early delay arcs for a timing model
+# Measured late and early delay tables for a timing model
+#
+# flow/views.tcl times both sides of every delay arc on the block's parasitics at a list of outside loads. Each delay
+# table of the model is indexed by the total capacitance on the output, the pin's own (the port net, which the model
+# lumps into it) plus the outside load, so each point takes the measured arrival at its index less the pin's
+# capacitance, linear between the measured loads and beyond them. Each arc then gets timing groups with the early
+# tables after its late one.
 
 import re
 import sys
@@ -12,9 +18,22 @@ def read_arrivals(path):
     arrivals = {}
     with open(path) as stream:
         for line in stream:
-            related, output, edge, late, early = line.split()
-            arrivals[(related, output, edge)] = (float(late), float(early))
+            related, output, edge, load, late, early = line.split()
+            arrivals.setdefault((related, output, edge), []).append((float(load), float(late), float(early)))
+    for points in arrivals.values():
+        points.sort()
+        if len(points) < 2:
+            sys.exit("early_arcs: an arc was timed at fewer than two loads")
     return arrivals
+
+
+# the measured arrival on SIDE (1 late, 2 early) at outside LOAD, linear between the loads and beyond the ends
+def measured(points, load, side):
+    upper = next((index for index, point in enumerate(points) if point[0] >= load), len(points) - 1)
+    upper = max(upper, 1)
+    lower = upper - 1
+    slope = (points[upper][side] - points[lower][side]) / (points[upper][0] - points[lower][0])
+    return points[lower][side] + slope * (load - points[lower][0])
 
 
 def attribute(group, name):
@@ -35,49 +54,69 @@ def table(group, name):
     return group[start:end + 1]
 
 
-# the table LINES with SHIFT added to every value
-def shifted(lines, shift):
+# the numbers of a quoted list in LINES, e.g. index_1("...")
+def numbers(lines, name):
+    found = re.search(rf'{name}\(\s*"([^"]*)"', "".join(lines))
+    return [float(value) for value in found.group(1).split(",")] if found else None
+
+
+# the table LINES with its values from POINTS on SIDE, at each index less the pin's CAPACITANCE
+def measured_table(lines, points, side, capacitance):
+    if numbers(lines, "index_2") is not None:
+        sys.exit("early_arcs: a delay table has two indices, expected one over the output load")
+    loads = numbers(lines, "index_1")
+    if loads is None or len(numbers(lines, "values")) != len(loads):
+        sys.exit("early_arcs: a delay table has no index over the output load")
+    values = ",".join(f"{measured(points, load - capacitance, side):.5f}" for load in loads)
     result = []
     inside = False
     for line in lines:
-        inside = inside or line.lstrip().startswith("values(")
-        if inside:
-            line = re.sub(r'"([^"]*)"', lambda quoted: '"' + ",".join(
-                f"{float(value) + shift:.5f}" for value in quoted.group(1).split(",")) + '"', line)
-            inside = not line.rstrip().endswith(");")
-        result.append(line)
+        starting = line.lstrip().startswith("values(")
+        if starting:
+            indent = line[:len(line) - len(line.lstrip())]
+            result.append(f'{indent}values("{values}");\n')
+        inside = (inside or starting) and not line.rstrip().endswith(");")
+        if not (starting or inside):
+            result.append(line)
     return result
 
 
-# timing groups for the early side of one delay arc, one output edge each
-def early_groups(group, pin, arrivals, counts):
+# the late group with its measured tables, and a group for the early side of each output edge
+def measured_groups(group, pin, capacitance, arrivals, counts):
     related = attribute(group, "related_pin")
     indent = group[0][:len(group[0]) - len(group[0].lstrip())]
     header = [line for line in group if re.match(r"\s*(related_pin|timing_sense|timing_type)\s*:", line)]
-    groups = []
+    late = list(group)
+    early = []
     for edge in EDGES:
-        delay = table(group, f"cell_{edge}")
+        delay = table(late, f"cell_{edge}")
         if delay is None:
             continue
         key = (related, pin, edge)
         counts["used"].add(key)
         if key not in arrivals:
             sys.exit(f"early_arcs: no arrival measured for {related} to {pin} {edge}")
-        late, early = arrivals[key]
-        shift = early - late
-        if shift > 0.01:
-            sys.exit(f"early_arcs: {related} to {pin} {edge} is {shift:.3f} ps later on the early side")
+        points = arrivals[key]
+        for load, late_arrival, early_arrival in points:
+            if early_arrival > late_arrival + 0.01:
+                sys.exit(f"early_arcs: {related} to {pin} {edge} is later on the early side at {load} fF")
+        model = numbers(delay, "values")
+        new_late = measured_table(delay, points, 1, capacitance)
         counts["arcs"] += 1
-        if shift > -0.01:
+        counts["moved"] = max(counts["moved"], max(abs(a - b) for a, b in zip(numbers(new_late, "values"), model)))
+        start = next(index for index, line in enumerate(late) if re.match(rf"\s*cell_{edge}\(", line))
+        late[start:start + len(delay)] = new_late
+        gap = max(late_arrival - early_arrival for _, late_arrival, early_arrival in points)
+        if gap < 0.01:
             continue
         counts["early"] += 1
-        counts["largest"] = min(counts["largest"], shift)
-        groups.append(indent + "timing() {\n")
-        groups.extend(header)
-        groups.extend(shifted(delay, shift))
-        groups.extend(table(group, f"{edge}_transition") or [])
-        groups.append(indent + "}\n")
-    return groups
+        counts["largest"] = max(counts["largest"], gap)
+        early.append(indent + "timing() {\n")
+        early.extend(header)
+        early.extend(measured_table(delay, points, 2, capacitance))
+        early.extend(table(late, f"{edge}_transition") or [])
+        early.append(indent + "}\n")
+    return late + early
 
 
 def main():
@@ -90,24 +129,32 @@ def main():
 
     # copy the model, and follow each delay group with its early groups
     merged = []
-    counts = {"arcs": 0, "early": 0, "largest": 0.0, "used": set()}
+    counts = {"arcs": 0, "early": 0, "largest": 0.0, "moved": 0.0, "used": set()}
     pin = None
+    capacitance = None
     index = 0
     while index < len(lines):
         line = lines[index]
         found = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
         if found:
             pin = found.group(1)
+            capacitance = None
+        found = re.match(r"\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;", line)
+        if found and pin is not None:
+            capacitance = float(found.group(1))
         if re.match(r"\s*timing\(\)\s*\{", line):
             indent = line[:len(line) - len(line.lstrip())]
             end = next(number for number in range(index + 1, len(lines)) if lines[number] == indent + "}\n")
             group = lines[index:end + 1]
-            merged.extend(group)
             # Arrivals are measured from the rising clock edge alone, so stop on an output of the falling edge.
             if attribute(group, "timing_type") == "falling_edge":
                 sys.exit(f"early_arcs: {pin} has a falling_edge arc, which has no measured arrivals")
             if attribute(group, "timing_type") in DELAY_TYPES:
-                merged.extend(early_groups(group, pin, arrivals, counts))
+                if capacitance is None:
+                    sys.exit(f"early_arcs: output {pin} has no capacitance ahead of its arcs")
+                merged.extend(measured_groups(group, pin, capacitance, arrivals, counts))
+            else:
+                merged.extend(group)
             index = end + 1
             continue
         merged.append(line)
@@ -115,8 +162,9 @@ def main():
 
     with open(library, "w") as stream:
         stream.writelines(merged)
-    print(f"early_arcs: {counts['arcs']} delay tables, {counts['early']} with an earlier side "
-          f"(by {-counts['largest']:.1f} ps at most), written to {library}")
+    print(f"early_arcs: {counts['arcs']} delay tables from the measured arrivals, {counts['moved']:.1f} ps off the "
+          f"model's at most; {counts['early']} with an earlier side (by {counts['largest']:.1f} ps at most), "
+          f"written to {library}")
     unused = sorted(" ".join(key) for key in set(arrivals) - counts["used"])
     if unused:
         print(f"early_arcs: {len(unused)} measured arcs are not in the model, first: {'; '.join(unused[:3])}")

@@ -136,8 +136,12 @@ set library $views/dmap_$suffix.lib
 set late_library $views/dmap_${suffix}_late.lib
 write_timing_model -library_name dmap_$suffix -cell_name dmap $late_library
 
-# The model gives each delay arc one table, from the latest path, which leaves hold at the stack optimistic. Time
-# both sides of each arc here, as the model was timed (no derate, no port delay, no load), to add the earliest.
+# The model gives each delay arc one table, from the latest path, which leaves hold at the stack optimistic, and it
+# sweeps the output load in one session, where a set_load after the first delay calculation does not reach the
+# extracted port nets (on the third layout ahbs_hrdata[9] to ahbn_hrdata[9] read 158.0 ps at 0, 5 and 10 fF,
+# against 170.7 ps at 5 fF once the port nets were read again). The pass-through's last nets carry resistance (that
+# one ran 120 um on M5), so its tables came out up to 11 ps fast. Time both sides of each arc here, as the model was
+# timed (no derate, no port delay), at each outside load, reading the output nets' parasitics again after each load.
 unset_timing_derate
 set clock_ports [dict create]
 foreach clock [all_clocks] {
@@ -154,45 +158,63 @@ foreach clock [all_clocks] {
   unset_input_delay -clock $clock $inputs
   unset_output_delay -clock $clock $outputs
 }
-set_load 0 $outputs
+set output_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend output_nets [[$bterm getNet] getName]
+  }
+}
+set names_file $views/dmap_${corner}_output_nets.txt
+set port_spef $views/dmap_${corner}_output_nets.spef
+set stream [open $names_file w]
+puts $stream [join [lsort -unique $output_nets] \n]
+close $stream
+puts [exec python3 $::env(DMAP_ROOT)/flow/spef_without.py --only $spef $port_spef $names_file]
 
-proc record_arrivals {path_ends related edge side} {
+proc record_arrivals {path_ends related edge side load} {
   global arrivals
   foreach path_end $path_ends {
     set output [get_full_name [get_property $path_end endpoint]]
     set arrival [get_property [lindex [get_property $path_end points] end] arrival]
-    dict set arrivals [list $related $output $edge] $side $arrival
+    dict set arrivals [list $related $output $edge $load] $side $arrival
   }
 }
 
-# clock to output
-set arrivals [dict create]
-dict for {port clock} $clock_ports {
-  set_output_delay 0 -clock $clock $outputs
-  foreach edge {rise fall} {
-    foreach {delay side} {max late min early} {
-      record_arrivals [find_timing_paths -from [get_clocks $clock] -${edge}_to $outputs -path_delay $delay \
-                         -group_path_count 100000 -endpoint_path_count 1] $port $edge $side
-    }
-  }
-  unset_output_delay -clock $clock $outputs
-}
-
-# input to output, from the inputs that reach an output without a register
 set through_inputs [lmap pin [get_fanin -to $outputs -startpoints_only -flat] {get_full_name $pin}]
-foreach input $inputs {
-  if {[get_full_name $input] ni $through_inputs} {
-    continue
+set arrivals [dict create]
+set loads {0 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64}
+foreach load $loads {
+  set_load $load $outputs
+  read_spef $port_spef
+
+  # clock to output
+  dict for {port clock} $clock_ports {
+    set_output_delay 0 -clock $clock $outputs
+    foreach edge {rise fall} {
+      foreach {delay side} {max late min early} {
+        record_arrivals [find_timing_paths -from [get_clocks $clock] -${edge}_to $outputs -path_delay $delay \
+                           -group_path_count 100000 -endpoint_path_count 1] $port $edge $side $load
+      }
+    }
+    unset_output_delay -clock $clock $outputs
   }
-  foreach edge {rise fall} {
-    foreach {delay side} {max late min early} {
-      record_arrivals [find_timing_paths -from $input -${edge}_to $outputs -unconstrained -path_delay $delay \
-                         -group_path_count 1000 -endpoint_path_count 1] [get_full_name $input] $edge $side
+
+  # input to output, from the inputs that reach an output without a register
+  foreach input $inputs {
+    if {[get_full_name $input] ni $through_inputs} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach {delay side} {max late min early} {
+        record_arrivals [find_timing_paths -from $input -${edge}_to $outputs -unconstrained -path_delay $delay \
+                           -group_path_count 1000 -endpoint_path_count 1] [get_full_name $input] $edge $side $load
+      }
     }
   }
+  puts "views: arcs timed at $load fF outside load"
 }
 
-# write both sides of every arc
+# write both sides of every arc at every load
 set arrivals_file $views/dmap_${suffix}_arrivals.txt
 set stream [open $arrivals_file w]
 dict for {key sides} $arrivals {
@@ -202,9 +224,10 @@ dict for {key sides} $arrivals {
   puts $stream "[join $key] [dict get $sides late] [dict get $sides early]"
 }
 close $stream
-puts "views: both sides of [dict size $arrivals] delay arcs written to $arrivals_file"
+file delete $names_file $port_spef
+puts "views: both sides of [expr {[dict size $arrivals] / [llength $loads]}] delay arcs at [llength $loads] loads written to $arrivals_file"
 
-# add the early tables to the model
+# write the measured late and early tables into the model
 puts [exec python3 $::env(DMAP_ROOT)/flow/early_arcs.py $late_library $arrivals_file $library 2>@1]
 file delete $late_library
 puts "views: wrote $library"

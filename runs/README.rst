@@ -92,6 +92,9 @@ The records:
   the extraction and whose region route did not converge.
 - ``eco_incremental.rst``: a trial of a small ECO on the routed second layout with only the
   changed nets left to route; the incremental global route works, the detailed route does not.
+- ``views_load.rst``: the pass-through arcs of the views, fast by up to 11.1 ps because the
+  model's load sweep never reached the extracted port nets; the tables now come from arrivals
+  measured at nine loads, and the third layout's views pass at SS, TT and FF.
 - ``lanes_grt.rst``: the pass-through in two lane bands of the column, every third M7 track
   open between one-wire blockages, on the third layout's netlist through global route, with the
   pictures ``lanes_grt.png`` and ``lanes_grt_close.png``.
