@@ -78,8 +78,11 @@ the slack of its sources, and the paths under ``set_max_delay`` 2.1 ps more.
 The timing models hold no derate and no clock uncertainty, so you apply both. Each clock
 to output and combinational arc has a late table, from the latest path, and early tables,
 from the earliest, so the models serve setup and hold at the receivers of the block's
-outputs alike. On the second layout both sides of every arc lie within 2.3 ps (SS),
-2.6 ps (TT) and 3.1 ps (FF) of the block's own timing (``runs/views_early.rst``). Flat
+outputs alike. Each table point is the block's arrival timed on its extraction at that
+index less the output pin's capacitance, since the pass-through's last nets carry enough
+resistance (up to 2.5 ps/fF) that the outside load matters. On the third layout both sides
+of every arc lie within 0.5 ps (SS), 0.3 ps (TT) and 0.2 ps (FF) of the block's own timing
+at 5 fF (``runs/views_load.rst``); a check at 5 fF compares one point of each table. Flat
 timing with ``dmap.v`` and ``dmap.spef`` (``scripts/stack_flat_timing.sh`` for the
 column) remains the reference for paths inside the block.
 
