@@ -132,12 +132,16 @@ foreach inst [$block getInsts] {
   }
 }
 # Route the nets at the router's markers again too, when a marker report is named.
+# DMAP_ECO_MARKERS names one or more router reports: the block's own, and those of earlier region routes of this
+# same edit list, whose nets at a marker are routed again too.
 if {[info exists ::env(DMAP_ECO_MARKERS)]} {
-  set marked [marker_nets $::env(DMAP_ECO_MARKERS)]
-  foreach net $marked {
-    dict set touched [$net getName] $net
+  foreach report $::env(DMAP_ECO_MARKERS) {
+    set marked [marker_nets $report]
+    foreach net $marked {
+      dict set touched [$net getName] $net
+    }
+    puts "eco: [llength $marked] nets at the markers of $report"
   }
-  puts "eco: [llength $marked] nets at the markers of $::env(DMAP_ECO_MARKERS)"
 }
 
 # Route the nets that pass over a new or moved cell on M1 to M3 again too. The scratch route holds every other net's
@@ -152,6 +156,24 @@ foreach inst [$block getInsts] {
     lappend boxes [list [expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]]
   }
 }
+# Around each marker that a region route left, every net with a low-layer shape within 1 um is routed again too:
+# routing only the two nets at a marker moved the conflict to the next held neighbour (18 markers after 16).
+set marker_boxes 0
+set micron [$block getDbUnitsPerMicron]
+if {[info exists ::env(DMAP_ECO_MARKERS)]} {
+  foreach report $::env(DMAP_ECO_MARKERS) {
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend boxes [list [expr {round(($x1 - 1) * $micron)}] [expr {round(($y1 - 1) * $micron)}] \
+          [expr {round(($x2 + 1) * $micron)}] [expr {round(($y2 + 1) * $micron)}]]
+        incr marker_boxes
+      }
+    }
+    close $channel
+  }
+}
+puts "eco: $marker_boxes marker boxes grown by 1 um"
 set cells [dict create]
 set index 0
 foreach box $boxes {
@@ -259,5 +281,6 @@ puts "eco: guides dropped on $dropped wired nets, kept on $kept nets to route"
 
 # The detailed route is left out. Its first three passes visit the whole block even when only these nets carry
 # guides, and on this block they passed 14 GB within five minutes, 10% into the first pass (runs/eco_incremental.rst).
-write_db $results/5_4_eco_incremental.odb
+set output [expr {[info exists ::env(DMAP_ECO_OUTPUT)] ? $::env(DMAP_ECO_OUTPUT) : "5_4_eco_incremental.odb"}]
+write_db $results/$output
 progress written
