@@ -117,42 +117,41 @@ $(RESULTS)/5_4_eco_incremental.odb: $(ECO_LIST) $(call src,flow/eco_incremental.
 	$(call STAGE,5_4_eco_incremental,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$(ECO_LIST) \
 		DMAP_ECO_MARKERS=$(REPORTS)/5_3_route_eco_drc.rpt
 eco-region: $(RESULTS)/5_5_eco_region.odb
-# A scratch route that leaves markers between a routed net and a held one gives those nets to the next round: the
-# database is prepared again from the same edit list with the nets at and around the markers routed too, for up
-# to ECO_ROUNDS rounds. ECO_ROUND = 2 or later resumes at that round with the markers already gathered.
-ECO_MARKS := $(RESULTS)/5_5_eco_region_markers.rpt
-ECO_ROUND ?= 1
-ECO_ROUNDS ?= 3
+# A scratch route that leaves markers keeps its wiring, and the spliced block goes to a marker round: the nets at
+# each marker and every net with an M1 to M3 shape within 1 um of it lose their wires and are routed again in small
+# windows of the spliced block (flow/eco_incremental.tcl with no edit), for up to ECO_ROUNDS rounds in all.
+ECO_ROUNDS ?= 4
+ECO_NO_EDITS := $(RESULTS)/5_5_eco_no_edits.tcl
 $(RESULTS)/5_5_eco_region.odb: $(RESULTS)/5_4_eco_incremental.odb $(call src,flow/eco_region_route.tcl flow/eco_region_scratch.tcl flow/eco_region_def.py flow/eco_incremental.tcl $(SETTINGS))
-	$(if $(filter 1,$(ECO_ROUND)),rm -f $(ECO_MARKS) $(RESULTS)/5_4_eco_incremental_again.odb)
-	for round in $(wordlist $(ECO_ROUND),$(ECO_ROUNDS),1 2 3 4 5 6); do \
-	  input=5_4_eco_incremental.odb; \
-	  if [ -s $(ECO_MARKS) ]; then \
-	    input=5_4_eco_incremental_again.odb; \
-	    $(call STAGE,5_4_eco_incremental_$$round,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$(ECO_LIST) \
-	      DMAP_ECO_MARKERS="$(REPORTS)/5_3_route_eco_drc.rpt $(ECO_MARKS)" DMAP_ECO_OUTPUT=$$input || exit 1; \
+	rm -f $(RESULTS)/5_5_eco_region_r*.odb $(RESULTS)/5_5_eco_region_r*_markers.rpt $(RESULTS)/5_4_eco_marks_r*.odb
+	echo "# a marker round: no edit, only the nets at and around the markers are routed again" > $(ECO_NO_EDITS)
+	input=5_4_eco_incremental.odb; \
+	for round in $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6); do \
+	  if [ $$round -gt 1 ]; then \
+	    $(call STAGE,5_4_eco_marks_r$$round,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$(ECO_NO_EDITS) \
+	      DMAP_ECO_INPUT=$$input DMAP_ECO_MARKERS=$(RESULTS)/5_5_eco_region_r$$((round - 1))_markers.rpt \
+	      DMAP_ECO_OUTPUT=5_4_eco_marks_r$$round.odb || exit 1; \
+	    input=5_4_eco_marks_r$$round.odb; \
 	  fi; \
 	  rm -rf $(ECO_SCRATCH); \
-	  $(call STAGE,5_5_eco_region_cut_$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=cut DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
+	  $(call STAGE,5_5_eco_region_cut_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=cut DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
 	    DMAP_ECO_REGION_INPUT=$$input || exit 1; \
-	  clean=1; \
 	  for folder in $(ECO_SCRATCH)/region_*; do \
-	    if $(call STAGE,5_5_eco_$$(basename $$folder)_$$round,eco_region_scratch.tcl) DMAP_ECO_SCRATCH=$$folder; then \
-	      python3 flow/eco_region_def.py wires $$folder || exit 1; \
-	    elif [ -s $$folder/region_drc.rpt ]; then \
-	      cat $$folder/region_drc.rpt >> $(ECO_MARKS); clean=0; \
-	    else \
-	      exit 1; \
-	    fi; \
+	    $(call STAGE,5_5_eco_$$(basename $$folder)_r$$round,eco_region_scratch.tcl) DMAP_ECO_SCRATCH=$$folder \
+	      DMAP_ECO_KEEP_MARKERS=1 || exit 1; \
+	    python3 flow/eco_region_def.py wires $$folder || exit 1; \
 	  done; \
-	  if [ $$clean = 1 ]; then \
-	    $(call STAGE,5_5_eco_region_splice,eco_region_route.tcl) DMAP_ECO_REGION_STEP=splice DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
-	      DMAP_ECO_REGION_INPUT=$$input || exit 1; \
-	    python3 flow/eco_region_def.py compare $(ECO_SCRATCH) || { rm -f $@; exit 1; }; \
-	    exit 0; \
+	  $(call STAGE,5_5_eco_region_splice_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=splice DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
+	    DMAP_ECO_REGION_INPUT=$$input DMAP_ECO_REGION_OUTPUT=5_5_eco_region_r$$round.odb || exit 1; \
+	  python3 flow/eco_region_def.py compare $(ECO_SCRATCH) || exit 1; \
+	  cat $(ECO_SCRATCH)/region_*/region_drc.rpt > $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; \
+	  input=5_5_eco_region_r$$round.odb; \
+	  if ! grep -q "violation type" $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; then \
+	    cp $(RESULTS)/$$input $@; exit 0; \
 	  fi; \
+	  echo "eco region: round $$round left $$(grep -c 'violation type' $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt) markers"; \
 	done; \
-	echo "eco region: markers left after $(ECO_ROUNDS) rounds, see $(ECO_MARKS)"; exit 1
+	echo "eco region: markers left after $(ECO_ROUNDS) rounds, see $(RESULTS)/5_5_eco_region_r$(ECO_ROUNDS)_markers.rpt"; exit 1
 # FINAL_SOURCE = 5_3_route_eco finishes the routed block without the post-route repair and its second route, when
 # there is no time for them; the run record says which source a final database came from.
 FINAL_SOURCE ?= 5_5_eco_route

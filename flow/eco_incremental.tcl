@@ -261,23 +261,26 @@ if {[llength $open]} {
   error "eco: [llength $open] nets have no wire and no guide, first [lrange $open 0 4]"
 }
 
-# Drop the guides of every net that keeps its wires, since the detailed router assigns tracks to every guide that it
-# reads. With the guides of the whole block, the first ECO's route assigned 773,401 wires and reached 30 GB. With
-# those of the changed nets alone it read 631 guides and assigned 514 wires in 20 s.
+# The region route reads the guides of the nets that it routes alone, so every net keeps its guides: a marker round
+# on the spliced block routes nets again from the guides that they were first routed in. DMAP_ECO_DROP_GUIDES = 1
+# drops the guides of every net that keeps its wires, for a detailed route of the whole block, since the router
+# assigns tracks to every guide that it reads: with the guides of the whole block, the first ECO's route assigned
+# 773,401 wires and reached 30 GB; with those of the changed nets alone it read 631 guides and assigned 514 wires.
+set drop [expr {[info exists ::env(DMAP_ECO_DROP_GUIDES)] && $::env(DMAP_ECO_DROP_GUIDES)}]
 set dropped 0
 set kept 0
 foreach net [$block getNets] {
   if {![llength [$net getGuides]]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
+  if {$drop && [$net getWire] ne "NULL"} {
     $net clearGuides
     incr dropped
   } else {
     incr kept
   }
 }
-puts "eco: guides dropped on $dropped wired nets, kept on $kept nets to route"
+puts "eco: guides dropped on $dropped wired nets, kept on $kept nets"
 
 # The detailed route is left out. Its first three passes visit the whole block even when only these nets carry
 # guides, and on this block they passed 14 GB within five minutes, 10% into the first pass (runs/eco_incremental.rst).

@@ -729,7 +729,8 @@ if {$step eq "splice"} {
     error "eco region: design_is_routed finds nets without routing"
   }
 
-  write_db $results/5_5_eco_region.odb
+  set output [expr {[info exists ::env(DMAP_ECO_REGION_OUTPUT)] ? $::env(DMAP_ECO_REGION_OUTPUT) : "5_5_eco_region.odb"}]
+  write_db $results/$output
   write_def $scratch/after.def
   progress written
 }

@@ -41,8 +41,12 @@ set report [read $channel]
 close $channel
 set reported [regexp -all {violation type:} $report]
 puts "eco scratch: $markers markers in the database, $reported violations in region_drc.rpt"
-if {$markers || $reported} {
+# With DMAP_ECO_KEEP_MARKERS = 1 the wiring is written with its markers, which the region rule hands to a marker
+# round on the spliced block; region_drc.rpt keeps them.
+if {($markers || $reported) && !([info exists ::env(DMAP_ECO_KEEP_MARKERS)] && $::env(DMAP_ECO_KEEP_MARKERS))} {
   error "eco scratch: the router left $reported violations in the windows, see $scratch/region_drc.rpt"
+} elseif {$markers || $reported} {
+  puts "eco scratch: $reported violations kept for the next round, see $scratch/region_drc.rpt"
 }
 set unrouted {}
 foreach net [$block getNets] {
