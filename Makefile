@@ -122,11 +122,13 @@ eco-region: $(RESULTS)/5_5_eco_region.odb
 # windows of the spliced block (flow/eco_incremental.tcl with no edit), for up to ECO_ROUNDS rounds in all.
 ECO_ROUNDS ?= 4
 ECO_NO_EDITS := $(RESULTS)/5_5_eco_no_edits.tcl
+# ECO_START = N resumes at round N on the spliced block and markers of round N - 1
+ECO_START ?= 1
 $(RESULTS)/5_5_eco_region.odb: $(RESULTS)/5_4_eco_incremental.odb $(call src,flow/eco_region_route.tcl flow/eco_region_scratch.tcl flow/eco_region_def.py flow/eco_incremental.tcl $(SETTINGS))
-	rm -f $(RESULTS)/5_5_eco_region_r*.odb $(RESULTS)/5_5_eco_region_r*_markers.rpt $(RESULTS)/5_4_eco_marks_r*.odb
+	$(if $(filter 1,$(ECO_START)),rm -f $(RESULTS)/5_5_eco_region_r*.odb $(RESULTS)/5_5_eco_region_r*_markers.rpt $(RESULTS)/5_4_eco_marks_r*.odb)
 	echo "# a marker round: no edit, only the nets at and around the markers are routed again" > $(ECO_NO_EDITS)
-	input=5_4_eco_incremental.odb; \
-	for round in $(wordlist 1,$(ECO_ROUNDS),1 2 3 4 5 6); do \
+	input=$(if $(filter 1,$(ECO_START)),5_4_eco_incremental.odb,5_5_eco_region_r$(word $(ECO_START),0 1 2 3 4 5).odb); \
+	for round in $(wordlist $(ECO_START),$(ECO_ROUNDS),1 2 3 4 5 6); do \
 	  if [ $$round -gt 1 ]; then \
 	    $(call STAGE,5_4_eco_marks_r$$round,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$(ECO_NO_EDITS) \
 	      DMAP_ECO_INPUT=$$input DMAP_ECO_MARKERS=$(RESULTS)/5_5_eco_region_r$$((round - 1))_markers.rpt \
@@ -142,9 +144,9 @@ $(RESULTS)/5_5_eco_region.odb: $(RESULTS)/5_4_eco_incremental.odb $(call src,flo
 	    python3 flow/eco_region_def.py wires $$folder || exit 1; \
 	  done; \
 	  $(call STAGE,5_5_eco_region_splice_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=splice DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
-	    DMAP_ECO_REGION_INPUT=$$input DMAP_ECO_REGION_OUTPUT=5_5_eco_region_r$$round.odb || exit 1; \
+	    DMAP_ECO_REGION_INPUT=$$input DMAP_ECO_REGION_OUTPUT=5_5_eco_region_r$$round.odb DMAP_ECO_KEEP_MARKERS=1 || exit 1; \
 	  python3 flow/eco_region_def.py compare $(ECO_SCRATCH) || exit 1; \
-	  cat $(ECO_SCRATCH)/region_*/region_drc.rpt > $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; \
+	  cat $(ECO_SCRATCH)/region_*/region_drc.rpt $(ECO_SCRATCH)/region_opens.rpt > $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; \
 	  input=5_5_eco_region_r$$round.odb; \
 	  if ! grep -q "violation type" $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; then \
 	    cp $(RESULTS)/$$input $@; exit 0; \

@@ -603,6 +603,7 @@ if {$step eq "splice"} {
   # Stop on a pin that the spliced wiring does not reach. Shapes that touch on a layer, or through a via's own
   # layers, form one group, and every pin of the net must fall in the group of the first.
   set opens {}
+  set open_boxes {}
   foreach name $expected {
     set net [$block findNet $name]
     set shapes {}
@@ -707,13 +708,33 @@ if {$step eq "splice"} {
       }
       if {!$joined} {
         lappend opens "$name at [lindex $terminal 0]"
+        lappend open_boxes [list $name [lindex $terminal 1 0]]
       }
     }
   }
-  if {[llength $opens]} {
+  # With DMAP_ECO_KEEP_MARKERS = 1 an unreached pin is written as a marker of the round (region_opens.rpt, in the
+  # router's report format), so that the next round routes its net and the nets around the pin again.
+  set keep_markers [expr {[info exists ::env(DMAP_ECO_KEEP_MARKERS)] && $::env(DMAP_ECO_KEEP_MARKERS)}]
+  set channel [open $scratch/region_opens.rpt w]
+  if {[llength $opens] && $keep_markers} {
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    foreach entry $open_boxes {
+      lassign $entry name box
+      lassign $box layer x1 y1 x2 y2
+      puts $channel "violation type: Open"
+      puts $channel "\tsrcs: net:$name"
+      puts $channel [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" [expr {$x1 / $micron}] [expr {$y1 / $micron}] \
+        [expr {$x2 / $micron}] [expr {$y2 / $micron}] $layer]
+    }
+    puts "eco region: [llength $opens] pins are not reached by their net's wiring, kept for the next round: [lrange $opens 0 4]"
+  }
+  close $channel
+  if {[llength $opens] && !$keep_markers} {
     error "eco region: [llength $opens] pins are not reached by their net's wiring, first [lrange $opens 0 4]"
   }
-  puts "eco region: every pin of the [llength $expected] routed nets is reached by its wiring"
+  if {![llength $opens]} {
+    puts "eco region: every pin of the [llength $expected] routed nets is reached by its wiring"
+  }
 
   # check the antenna rules on the routed nets
   set violations 0
