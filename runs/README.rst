@@ -104,3 +104,8 @@ The records:
   taps at the scan stage, margins at global route) from synthesis to GDS, its full
   ``signoff`` run (SIGNOFF OPEN), own checks, views and flat stack timing, with its picture
   ``route_fourth.png``.
+- ``eco_fourth.rst``: the post-route repair of the fourth layout (``det_ready`` from an
+  AOI22 copy beside the port buffers, hold margin at the column's inputs, slew and setup
+  repair), its region route from fresh preparations and then in rounds on the spliced
+  block, which had not ended clean when round 4's router crashed; and the stack's
+  ``signoff`` run on the fourth layout's views with the smallest case of its hold misses.
