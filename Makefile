@@ -95,13 +95,13 @@ eco: $(RESULTS)/5_4_eco_repair.odb
 eco-route: $(RESULTS)/5_5_eco_route.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_shift_hold.odb $(call src,flow/global_route.tcl flow/timing_report.tcl $(SDC) $(SETTINGS))
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_shift_hold.odb $(call src,flow/global_route.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/timing_report.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_1_grt,global_route.tcl)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call src,flow/route.tcl $(SETTINGS))
 	$(call STAGE,5_2_route,route.tcl)
 $(RESULTS)/5_3_route_eco.odb: $(RESULTS)/5_2_route.odb $(call src,flow/route_eco.tcl $(SETTINGS))
 	$(call STAGE,5_3_route_eco,route_eco.tcl)
-$(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco.tcl $(SDC) $(SETTINGS))
+$(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco.tcl flow/eco_repair_edits.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_4_eco_repair,eco.tcl)
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_route.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_5_eco_route,eco_route.tcl)
@@ -110,7 +110,7 @@ $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_
 # window around it, with the wiring spliced back (runs/eco_incremental.rst).
 ECO_LIST := $(RESULTS)/5_4_eco_list.tcl
 ECO_SCRATCH := $(BUILD)/dmap/eco_region
-$(ECO_LIST): $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_record_edits.tcl flow/eco_repair_edits.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
+$(ECO_LIST): $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_record_edits.tcl flow/eco_repair_edits.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_4_eco_list,eco_record_edits.tcl) DMAP_ECO_EDITS=$(CURDIR)/flow/eco_repair_edits.tcl DMAP_ECO_LIST=$@.part
 	mv $@.part $@
 $(RESULTS)/5_4_eco_incremental.odb: $(ECO_LIST) $(call src,flow/eco_incremental.tcl $(SETTINGS))

@@ -33,131 +33,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco port: $port_buffers input ports buffered"
 
-# 0b. det_ready. The detector's budgets leave 145.9 ps at SS from det_sop to det_ready (892.9 ps less 360 ps each
-# way and 27 ps of uncertainty). Synthesis built the choice between the two registered outcomes as an inverter of
-# det_sop, an AOI21 and an AND2 with the common gate term, 20 um from the port buffers (161.2 ps on the fourth
-# layout's extraction). The edit keeps that cone for the block's own use of the handshake and drives the output
-# buffer from a copy beside the port buffers: one AOI22 with det_sop and its complement, whose other inputs are
-# formed from the registers ahead of it, so that det_sop meets at most an inverter and one gate. The cone is found by
-# its structure and the edit stops if the structure differs; signoff's equivalence check judges the result.
-proc eco_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "eco ready: net [$net getName] has no driver"
-}
-proc eco_input_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco ready: [$inst getName] has no net on $pin"
-  }
-  return [$iterm getNet]
-}
-proc eco_family {inst} {
-  regsub {x[0-9p]+f?_ASAP7_75t_.*$} [[$inst getMaster] getName] {} family
-  return $family
-}
-proc eco_new_cell {name master x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "eco ready: cannot create $name ($master)"
-  }
-  $inst setOrient R0
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-proc eco_new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} {
-    error "eco ready: cannot create net $name"
-  }
-  return $net
-}
-set ready_port [$block findBTerm det_ready]
-set sop_port [$block findBTerm det_sop]
-set out_buffer [[eco_driver [$ready_port getNet]] getInst]
-set sop_loads [[$sop_port getNet] getITerms]
-if {[llength $sop_loads] != 1 || [eco_family [[lindex $sop_loads 0] getInst]] ne "BUF"} {
-  error "eco ready: det_sop does not meet a single buffer"
-}
-set in_buffer [[lindex $sop_loads 0] getInst]
-set sop [[$in_buffer findITerm Y] getNet]
-set ready_net [eco_input_net $out_buffer A]
-set gate [[eco_driver $ready_net] getInst]
-if {[eco_family $out_buffer] ne "BUF" || [eco_family $gate] ne "AND2"} {
-  error "eco ready: det_ready is not an AND2 behind its output buffer"
-}
-# one AND2 input comes from the AOI21 choice, the other is the common gate term
-set choice ""
-foreach pin {A B} other {B A} {
-  set driver [[eco_driver [eco_input_net $gate $pin]] getInst]
-  if {[eco_family $driver] eq "AOI21"} {
-    set choice $driver
-    set common [eco_input_net $gate $other]
-  }
-}
-if {$choice eq ""} {
-  error "eco ready: no AOI21 ahead of [$gate getName]"
-}
-# AOI21: Y = !((A1 & A2) | B), with one of A1 and A2 the complement of det_sop and B = det_sop & q
-set not_sop_pin ""
-foreach pin {A1 A2} other {A2 A1} {
-  set driver [[eco_driver [eco_input_net $choice $pin]] getInst]
-  if {[eco_family $driver] eq "INV" && [eco_input_net $driver A] eq $sop} {
-    set not_sop_pin $pin
-    set p_net [eco_input_net $choice $other]
-  }
-}
-set and_sop [[eco_driver [eco_input_net $choice B]] getInst]
-set q_net ""
-if {[eco_family $and_sop] eq "AND2"} {
-  foreach pin {A B} other {B A} {
-    if {[eco_input_net $and_sop $pin] eq $sop} {
-      set q_net [eco_input_net $and_sop $other]
-    }
-  }
-}
-if {$not_sop_pin eq "" || $q_net eq ""} {
-  error "eco ready: [$choice getName] is not the choice (!det_sop & p) | (det_sop & q)"
-}
-# det_ready = common & (det_sop ? !q : !p) = AOI22(det_sop, q | !common, !det_sop, p | !common)
-set here [$out_buffer getLocation]
-set there [$gate getLocation]
-set common_n [eco_new_net eco_ready_common_n]
-set sop_n [eco_new_net eco_ready_sop_n]
-set q_or [eco_new_net eco_ready_sop_off]
-set p_or [eco_new_net eco_ready_other_off]
-set choice_out [eco_new_net eco_ready_out]
-set cell [eco_new_cell eco_ready_common_inv INVx1_ASAP7_75t_SL {*}$there]
-[$cell findITerm A] connect $common
-[$cell findITerm Y] connect $common_n
-set cell [eco_new_cell eco_ready_sop_or OR2x2_ASAP7_75t_SL {*}$there]
-[$cell findITerm A] connect $q_net
-[$cell findITerm B] connect $common_n
-[$cell findITerm Y] connect $q_or
-set cell [eco_new_cell eco_ready_other_or OR2x2_ASAP7_75t_SL {*}$there]
-[$cell findITerm A] connect $p_net
-[$cell findITerm B] connect $common_n
-[$cell findITerm Y] connect $p_or
-set cell [eco_new_cell eco_ready_sop_inv INVx2_ASAP7_75t_SL {*}$here]
-[$cell findITerm A] connect $sop
-[$cell findITerm Y] connect $sop_n
-set cell [eco_new_cell eco_ready_choice AOI22x1_ASAP7_75t_SL {*}$here]
-[$cell findITerm A1] connect $sop
-[$cell findITerm A2] connect $q_or
-[$cell findITerm B1] connect $sop_n
-[$cell findITerm B2] connect $p_or
-[$cell findITerm Y] connect $choice_out
-[$out_buffer findITerm A] disconnect
-[$out_buffer findITerm A] connect $choice_out
-lappend stale_nets [$sop getName] [$ready_net getName] [$common getName] [$q_net getName] [$p_net getName]
-set estimated_alone 1
-puts "eco ready: [$out_buffer getName] now driven by eco_ready_choice (AOI22) beside the port buffers; the cone of\
-  [$gate getName], [$choice getName] and [$and_sop getName] keeps the block's own use"
+# 0b. det_ready, beside the port buffers (flow/ready_choice.tcl); the global-route stage builds it first, and the
+# repair then finds it in place.
+source $::env(DMAP_ROOT)/flow/ready_choice.tcl
+set ready_nets [rebuild_ready_choice eco_ready]
+lappend stale_nets {*}$ready_nets
+set estimated_alone [expr {[llength $ready_nets] > 0}]
 
 # Estimate every net from placement first, then read the extraction over it: nets that the edits add keep
 # their estimates.
@@ -245,24 +126,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # 4. Setup at the slow corner, functional mode
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -max_iterations $::env(DMAP_ECO_ITERATIONS) -verbose
 
-# 5. Hold in both modes, by delay cells. The flat column reads 10.4 ps less hold at its detector and pilot inputs than
-# the block alone (pil_phase[5] at FF: +7.5 ps in the block, -2.9 ps flat, since the stack counts its budgets from
-# an earlier mean arrival), so the inputs that the column's neighbours drive get 6 ps more than the block's margin.
-set input_hold_margin 6
-unset_dont_use $::env(DMAP_HOLD_CELLS)
-set outside_core [at_mean_arrival clk_core]
-set outside_fab [at_mean_arrival clk_fab]
-set early [expr {-$input_hold_margin}]
-set neighbour_inputs [get_ports -filter "direction == input" {det_* pil_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$outside_core -min $early $neighbour_inputs
-set_input_delay {*}$outside_fab -min $early [get_ports {scan_in[7]}]
-puts "eco hold: [llength $neighbour_inputs] + 1 inputs timed $input_hold_margin ps early for hold"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-set_dont_use $::env(DONT_USE_CELLS)
-set_input_delay {*}$outside_core -min 0 $neighbour_inputs
-set_input_delay {*}$outside_fab -min 0 [get_ports {scan_in[7]}]
+# 5. Hold in both modes, by delay cells, with the column's inputs 6 ps early (flow/input_hold.tcl)
+source $::env(DMAP_ROOT)/flow/input_hold.tcl
+repair_hold_inputs_early "eco hold" 6 5 1
 report_state 5_4_eco_repaired
 report_checks -path_delay max -group_path_count 5 -format end

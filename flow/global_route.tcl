@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
+# det_ready from one AOI22 beside the port buffers (flow/ready_choice.tcl), built here so that the detailed route
+# carries it and the post-route repair finds it in place; the five cells are legalised before the route.
+source $::env(DMAP_ROOT)/flow/ready_choice.tcl
+rebuild_ready_choice grt_ready
+detailed_placement -max_displacement {1000 200}
+check_placement -verbose
+
 # Block two M7 tracks in three over each lane band, one wire wide and centred on the track. One blockage over two
 # tracks would be wider than the wire, and the kit's spacing table then asks 72 nm beside it, which closes the open
 # track as well.
@@ -53,9 +60,10 @@ report_tns -digits 1
 # (runs/grt_calibration.rst, setup margin at global route). The pass-through is not repaired here.
 repair_design -slew_margin $::env(DMAP_GRT_ELECTRICAL_MARGIN) -cap_margin $::env(DMAP_GRT_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(DMAP_GRT_SETUP_MARGIN) -repair_tns $::env(DMAP_REPAIR_TNS) -max_iterations $::env(DMAP_REPAIR_ITERATIONS) -skip_last_gasp -skip_buffer_removal
-unset_dont_use $::env(DMAP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20
-set_dont_use $::env(DONT_USE_CELLS)
+# Hold with the column's inputs 6 ps early (flow/input_hold.tcl), in functional mode; shift hold was repaired after
+# the clock tree.
+source $::env(DMAP_ROOT)/flow/input_hold.tcl
+repair_hold_inputs_early "global route hold" 6 20 0
 global_connect
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}

@@ -109,3 +109,6 @@ The records:
   repair), its region route from fresh preparations and then in rounds on the spliced
   block, which had not ended clean when round 4's router crashed; and the stack's
   ``signoff`` run on the fourth layout's views with the smallest case of its hold misses.
+- ``grt_ready_choice.rst``: the stage chain rebuilt to global route after the build was
+  lost, repeating the fourth layout's figures, and the global-route stage given
+  det_ready's choice beside the port buffers and the 6 ps input hold margin (estimates).
