@@ -89,7 +89,7 @@ $(RESULTS)/4_3_shift_hold.odb: $(RESULTS)/4_2_cts_repair.odb $(call src,flow/shi
 	$(call STAGE,4_3_shift_hold,shift_hold.tcl)
 
 # routing, fill and the layout
-global-route: $(RESULTS)/5_1_grt.odb
+global-route: $(RESULTS)/5_1_grt_lift.odb
 route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_4_eco_repair.odb
 eco-route: $(RESULTS)/5_5_eco_route.odb
@@ -97,13 +97,15 @@ final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_3_shift_hold.odb $(call src,flow/global_route.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/timing_report.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_1_grt,global_route.tcl)
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call src,flow/route.tcl $(SETTINGS))
+$(RESULTS)/5_1_grt_lift.odb: $(RESULTS)/5_1_grt.odb $(call src,flow/grt_lift.tcl flow/passthrough_lift.tcl flow/timing_report.tcl $(SDC) $(SETTINGS))
+	$(call STAGE,5_1_grt_lift,grt_lift.tcl)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt_lift.odb $(call src,flow/route.tcl $(SETTINGS))
 	$(call STAGE,5_2_route,route.tcl)
 $(RESULTS)/5_3_route_eco.odb: $(RESULTS)/5_2_route.odb $(call src,flow/route_eco.tcl $(SETTINGS))
 	$(call STAGE,5_3_route_eco,route_eco.tcl)
 $(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco.tcl flow/eco_repair_edits.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_4_eco_repair,eco.tcl)
-$(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_route.tcl $(SDC) $(SETTINGS))
+$(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_route.tcl flow/passthrough_lift.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_5_eco_route,eco_route.tcl)
 # Post-route repair routed in place: the edits are chosen on the extraction and written as a list, replayed on the
 # routed block without Liberty, and only their nets are routed again, each group in a scratch layout cut down to a

@@ -34,6 +34,7 @@ report_worst_slack -min -digits 1
 foreach obstruction $reserved {
   odb::dbObstruction_destroy $obstruction
 }
+source $::env(DMAP_ROOT)/flow/passthrough_lift.tcl
 lift_passthrough $through
 
 detailed_route -output_drc $reports/5_5_eco_route_drc.rpt -droute_end_iter $::env(DMAP_ROUTE_ITERATIONS) -drc_report_iter_step 5 -verbose 1

@@ -71,13 +71,11 @@ global_route -end_incremental -resistance_aware -congestion_report_file $reports
 check_placement -verbose
 check_supplies
 
-# Open the lane bands and route the pass-through again on M6 and M7 alone, so that this stage's report times the
-# route that detailed route keeps to.
+# Open the lane bands. The pass-through gets its guides on M6 and M7 in the next stage (flow/grt_lift.tcl), with
+# every other net's guides saved here.
 foreach obstruction $reserved {
   odb::dbObstruction_destroy $obstruction
 }
-lift_passthrough $through
-write_guides $results/route.guide
 write_db $results/5_1_grt.odb
 
 # report

@@ -1,7 +1,7 @@
 # dmap detailed route
 
 source $::env(DMAP_ROOT)/flow/load.tcl
-load_stage $results/5_1_grt.odb
+load_stage $results/5_1_grt_lift.odb
 
 # Route along the global guides. The pass-through left its double-width rule and took guides on M6 and M7 alone
 # at global route.

@@ -112,3 +112,8 @@ The records:
 - ``grt_ready_choice.rst``: the stage chain rebuilt to global route after the build was
   lost, repeating the fourth layout's figures, and the global-route stage given
   det_ready's choice beside the port buffers and the 6 ps input hold margin (estimates).
+- ``passthrough_lift.rst``: the pass-through stage nets on M5 in the fourth layout were on
+  M5 in their global-route guides, because the pass-through route took the clock range's
+  M4 as its lowest layer; the route now sets both ranges to M6 and M7, runs in a stage of
+  its own (``5_1_grt_lift``) and stops on a through-net guide below M6 away from a pin,
+  with the check seen failing on the old guides (estimates only).
