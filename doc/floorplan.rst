@@ -175,10 +175,14 @@ other nets off the bands' M7 while it routes and repairs the block. The pass-thr
 are routed at the default width: the double-width rule that the clock-tree repair stage
 sets (``widen_passthrough`` in ``flow/load.tcl``) is taken off first, because a wide wire
 on an open track would stand 16 nm from the next blockage and the global router counts it
-as two tracks. ``lift_passthrough`` then routes those nets again on M6 and M7 alone while
-every other net is held out as special and keeps its guides. The detailed router then keeps the through wires on M7, with M6 for the
-jogs. This OpenROAD has no layer range for a single net, which is why the route is
-split in two.
+as two tracks. A stage of its own (``5_1_grt_lift``, ``lift_passthrough`` in
+``flow/passthrough_lift.tcl``) then routes those nets again on M6 and M7 alone while every
+other net is held out as special and keeps its guides. Both the signal and the clock layer
+ranges are set to M6 and M7 for that route, because the global router's lowest layer is the
+lower of the two: with the clock range left at M4, 39 through nets took M5 guides and the
+detailed router followed them (``runs/passthrough_lift.rst``). The stage stops if a through
+net has a guide below M6 that touches none of its pins. This OpenROAD has no layer range for
+a single net, which is why the route is split in two.
 
 Keep 60 ps between the global-route estimate of the worst pass-through and 250 ps,
 because the estimate has read up to 73 ps optimistic against extraction

@@ -105,3 +105,11 @@ lane-band trial's stages (``runs/route_fourth.rst``); the lane bands keep M7 thr
 apart. ``ahbs_haddr_9_stage3``, on the worst arc here, was one of the nets on M5 before.
 Whether the pass-through meets 250 ps pin to pin is for the extraction of the routed layout
 to show; on this estimate it does not, by 2.4 ps on one arc.
+
+On the worst arc, the new guides' vertical and horizontal spans per stage are 94.1 and
+30.8 um (``ahbs_haddr_9_stage1``), 123.7 and 15.4 um (stage 2), 127.7 and 20.5 um (stage 3)
+and 98.0 and 31.9 um from the last repeater to the south pin, where the stage's report gives
+53.9, 68.3 and 75.5 ps for the three repeaters and 28.9 ps with a 91.7 ps slew at the pin.
+The arc's length is thus set by the lane's offset from the pins as well as by the repeater
+pitch; the floorplan's note keeps 60 ps between this estimate and 250 ps, and the worst arc
+here has none of it.
