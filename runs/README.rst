@@ -117,3 +117,8 @@ The records:
   M4 as its lowest layer; the route now sets both ranges to M6 and M7, runs in a stage of
   its own (``5_1_grt_lift``) and stops on a through-net guide below M6 away from a pin,
   with the check seen failing on the old guides (estimates only).
+- ``route_fifth.rst``: the fifth layout (det_ready's choice and input hold margin at global
+  route, the pass-through held to M6 and M7) routed with no marker and signed off to
+  SIGNOFF OPEN: det_ready met, setup and the pass-through worse than the fourth layout's,
+  the through wires having left their lanes for M7 over the macros; picture
+  ``route_fifth.png``.
