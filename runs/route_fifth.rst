@@ -133,3 +133,22 @@ Against the fourth layout
    SLVT share                            25.68%                        25.60%
    Detailed route                        2 h 43 min, 0 markers         2 h 16 min, 0 markers
    ====================================  ============================  ============================
+
+Sign-off
+--------
+
+``signoff run signoff/dmap.toml --record -j 8`` at commit ac36500 on the final database, in
+52 min 20 s::
+
+   SIGNOFF OPEN dmap (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.030077 ns (at least 0), u_readout/u_tone_buffer/beat[11]$_DFFE_PP_/QN to u_readout/u_tone_buffer/beat[80]$_DFFE_PP_/D; 66 of 34933 endpoints miss, by 0.2664 ns in all
+   fail output_setup/func/SS: -0.018872 ns (at least 0), ahbs_hrdata[0] to ahbn_hrdata[0]; 7 of 328 endpoints miss, by 0.05559 ns in all
+   fail slew/func/SS: 4 pins over; worst _31_/A 0.2719 ns (at most 0.227), g_lane[1].u_derotator/_19547_/A 0.2678 ns (at most 0.227)
+   fail slew/func/TT: 1 pins over; worst ahbn_hrdata_25_repeater2/A 0.2396 ns (at most 0.227)
+   fail slew/func/FF: 1 pins over; worst ahbn_hrdata_25_repeater2/A 0.237 ns (at most 0.227)
+
+(the same slew items in mode shift). DRC, LVS, routing, clocks, IR (1.26% VDD, 1.08% VSS),
+power (89.9 mW), rtl, equiv, gatesim, mutants, bench and coverage pass. ``det_ready``
+meets output setup at SS by 34.8 ps (``timing/func/SS/sta.tsv`` of the run), where the
+fourth layout missed by 15.3 ps. The seven failing outputs are the seven pass-through arcs
+over 250 ps. The views, the stack and the flat stack timing were not built on this layout.
