@@ -107,6 +107,11 @@ $(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco.
 	$(call STAGE,5_4_eco_repair,eco.tcl)
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_route.tcl flow/passthrough_lift.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_5_eco_route,eco_route.tcl)
+# Post-route repair without new wires: threshold-voltage swaps of footprint-equal cells on the routed block, timed on
+# its extraction (flow/eco_vt.tcl); DMAP_ECO_SPEF may name an extraction of the same routed database.
+vt-swap: $(RESULTS)/5_4_vt_swap.odb
+$(RESULTS)/5_4_vt_swap.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_vt.tcl $(SDC) $(SETTINGS))
+	$(call STAGE,5_4_vt_swap,eco_vt.tcl)
 # Post-route repair routed in place: the edits are chosen on the extraction and written as a list, replayed on the
 # routed block without Liberty, and only their nets are routed again, each group in a scratch layout cut down to a
 # window around it, with the wiring spliced back (runs/eco_incremental.rst).
@@ -156,9 +161,10 @@ $(RESULTS)/5_5_eco_region.odb: $(RESULTS)/5_4_eco_incremental.odb $(call src,flo
 	  echo "eco region: round $$round left $$(grep -c 'violation type' $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt) markers"; \
 	done; \
 	echo "eco region: markers left after $(ECO_ROUNDS) rounds, see $(RESULTS)/5_5_eco_region_r$(ECO_ROUNDS)_markers.rpt"; exit 1
-# FINAL_SOURCE = 5_3_route_eco finishes the routed block without the post-route repair and its second route, when
-# there is no time for them; the run record says which source a final database came from.
-FINAL_SOURCE ?= 5_5_eco_route
+# The final database comes from the post-route repair without new wires (5_4_vt_swap). FINAL_SOURCE = 5_3_route_eco
+# finishes the routed block without any repair, and 5_5_eco_route or 5_5_eco_region after the repair with a second
+# route; the run record says which source a final database came from.
+FINAL_SOURCE ?= 5_4_vt_swap
 $(RESULTS)/6_final.odb: $(RESULTS)/$(FINAL_SOURCE).odb $(call src,flow/finish.tcl $(SETTINGS))
 	$(call STAGE,6_final,finish.tcl) DMAP_FINAL_SOURCE=$(FINAL_SOURCE)
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
