@@ -116,6 +116,18 @@ proc hold_slack {inst_name} {
   return $worst
 }
 
+# Read the hold slack of instances before a round's swaps.
+set hold_before_swaps [dict create]
+proc read_hold_slack {names} {
+  set ::hold_before_swaps [dict create]
+  foreach name $names {
+    set inst [sta::find_instance $name]
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set ::hold_before_swaps [[sta::sta_to_db_inst $inst] getName] [hold_slack $name]
+    }
+  }
+}
+
 set swaps {}
 proc swap_to_slvt {inst_name reason {registers 0}} {
   global swaps hold_guard
@@ -123,7 +135,8 @@ proc swap_to_slvt {inst_name reason {registers 0}} {
   if {$twin eq ""} {
     return 0
   }
-  set hold [hold_slack $inst_name]
+  # the hold slack read before this round's first swap, since a swap leaves the timing at its nets stale
+  set hold [expr {[dict exists $::hold_before_swaps $inst_name] ? [dict get $::hold_before_swaps $inst_name] : [hold_slack $inst_name]}]
   if {$hold < $hold_guard} {
     set ::twin_reason "hold slack [format %.1f $hold] ps under the guard"
     puts "eco vt: $inst_name kept ([get_property [sta::find_instance $inst_name] ref_name]), hold slack $hold ps"
@@ -137,79 +150,100 @@ proc swap_to_slvt {inst_name reason {registers 0}} {
   return 1
 }
 
-# 1. Slew: the driver of each pin over the limit.
-report_check_types -max_slew -violators > $reports/5_4_vt_slew_before.rpt
-set slew_pins {}
-foreach line [split [read [set channel [open $reports/5_4_vt_slew_before.rpt]]] \n][close $channel] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-    lappend slew_pins $pin
+# DMAP_VT_ONLY lists instance name patterns to move instead of steps 1 and 2, under the same rules (an ECO that
+# integration asks for by name).
+if {[info exists ::env(DMAP_VT_ONLY)]} {
+  set listed [get_cells -quiet $::env(DMAP_VT_ONLY)]
+  set moved 0
+  read_hold_slack [lmap cell $listed {get_full_name $cell}]
+  foreach cell $listed {
+    incr moved [swap_to_slvt [get_full_name $cell] "listed"]
   }
-}
-foreach name [lsort -unique $slew_pins] {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "eco vt: slew pin $name not found"
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst_name [get_full_name [get_cells -of_objects $driver]]
-    set master [get_property [sta::find_instance $inst_name] ref_name]
-    if {[swap_to_slvt $inst_name "slew at $name" 1]} {
-      puts "eco vt: slew at $name, driver $inst_name $master -> SLVT"
-    } else {
-      puts "eco vt: slew at $name, driver $inst_name $master keeps its cell: $::twin_reason"
+  puts "eco vt: [llength $listed] listed instances, $moved moved to SLVT"
+} else {
+  # 1. Slew: the driver of each pin over the limit.
+  report_check_types -max_slew -violators > $reports/5_4_vt_slew_before.rpt
+  set slew_pins {}
+  foreach line [split [read [set channel [open $reports/5_4_vt_slew_before.rpt]]] \n][close $channel] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend slew_pins $pin
     }
   }
-}
-
-if {[llength $swaps]} {
-  read_corners $spef
-}
-
-# 2. Setup: rounds over the functional paths under the margin, worst first.
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-  set swapped 0
-  set ported 0
-  # Collect the cells first: a swap leaves the paths found before it stale.
-  set cells {}
-  set launchers {}
-  foreach path $paths {
-    if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
-      incr ported
+  set drivers {}
+  foreach name [lsort -unique $slew_pins] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco vt: slew pin $name not found"
     }
-    set launched 0
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {!$launched} {
-        if {[get_property $pin direction] eq "output"} {
-          set launched 1
-          lappend launchers [get_full_name [get_cells -of_objects $pin]]
-        }
-        continue
-      }
-      if {[get_property $pin direction] eq "output"} {
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  read_hold_slack $drivers
+  foreach name [lsort -unique $slew_pins] {
+    set pin [sta::find_pin $name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst_name [get_full_name [get_cells -of_objects $driver]]
+      set master [get_property [sta::find_instance $inst_name] ref_name]
+      if {[swap_to_slvt $inst_name "slew at $name" 1]} {
+        puts "eco vt: slew at $name, driver $inst_name $master -> SLVT"
+      } else {
+        puts "eco vt: slew at $name, driver $inst_name $master keeps its cell: $::twin_reason"
       }
     }
   }
-  set found [llength $paths]
-  set paths {}
-  foreach inst_name [lsort -unique $cells] {
-    incr swapped [swap_to_slvt $inst_name "setup round $round"]
-  }
-  # The launching registers only once their paths have no other cell to give (the hold guard covers their outputs).
-  if {$swapped == 0} {
-    foreach inst_name [lsort -unique $launchers] {
-      incr swapped [swap_to_slvt $inst_name "setup round $round, launch" 1]
-    }
-  }
-  # A swap drops the extracted parasitics of the nets at the cell, so the next round reads the extraction again.
-  if {$swapped} {
+
+  if {[llength $swaps]} {
     read_corners $spef
   }
-  puts "eco vt: setup round $round, $found paths under $margin ps ($ported from or to a port), $swapped cells to SLVT, worst [format %.1f [sta::worst_slack -max]] ps"
-  if {$swapped == 0} {
-    break
+
+  # 2. Setup: rounds over the functional paths under the margin, worst first.
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    set swapped 0
+    set ported 0
+    # Collect the cells first: a swap leaves the paths found before it stale.
+    set cells {}
+    set launchers {}
+    foreach path $paths {
+      if {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]} {
+        incr ported
+      }
+      set launched 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {!$launched} {
+          if {[get_property $pin direction] eq "output"} {
+            set launched 1
+            lappend launchers [get_full_name [get_cells -of_objects $pin]]
+          }
+          continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+          lappend cells [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+    }
+    set found [llength $paths]
+    set paths {}
+    read_hold_slack [lsort -unique [concat $cells $launchers]]
+    foreach inst_name [lsort -unique $cells] {
+      incr swapped [swap_to_slvt $inst_name "setup round $round"]
+    }
+    # The launching registers only once their paths have no other cell to give (the hold guard covers their outputs).
+    if {$swapped == 0} {
+      foreach inst_name [lsort -unique $launchers] {
+        incr swapped [swap_to_slvt $inst_name "setup round $round, launch" 1]
+      }
+    }
+    # A swap drops the extracted parasitics of the nets at the cell, so the next round reads the extraction again.
+    if {$swapped} {
+      read_corners $spef
+    }
+    puts "eco vt: setup round $round, $found paths under $margin ps ($ported from or to a port), $swapped cells to SLVT, worst [format %.1f [sta::worst_slack -max]] ps"
+    if {$swapped == 0} {
+      break
+    }
   }
 }
 

@@ -16,8 +16,8 @@ dmap,exceptions,12
 dmap,hold_slack_ns,0.006267
 dmap,max_delays_ns,0.892857
 dmap,period_ns,0.892857
-dmap,power_mw,89.9183
-dmap,setup_slack_ns,-0.030077
+dmap,power_mw,89.9231
+dmap,setup_slack_ns,-0.018872
 dmap,synth_cells,133231
 dmap,timed_endpoints,70524
 dmap,wire_length_um,1.17651e+06
