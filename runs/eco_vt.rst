@@ -143,3 +143,61 @@ What is left
   own net at 231.0 ps against 227 ps, SLVT now. Its next size (``SDFHx2``, one site wider)
   or a buffer needs new wires at its pins, and so the post-route repair with new wires,
   which has not ended clean on any layout.
+
+Views, stack and flat stack timing of the repaired layout
+--------------------------------------------------------
+
+From the final database, with the same ``-o`` for the stages before it::
+
+   make -j3 views NUM_CORES=4                                    # one corner a session
+   scripts/check_views.sh .../6_final.odb build/views/dmap.spef
+   make stack NUM_CORES=4
+   scripts/stack_flat_timing.sh .../6_final.v build/views/dmap.spef
+   signoff run signoff/dmap_stack.toml --record -j 8
+
+Every interface arc of the views lies within 0.5 ps of the block at SS, 0.3 ps at TT and
+0.2 ps at FF, on both sides::
+
+   PASS views ss early: 1022 arcs within 3% or 10 ps, worst -0.5 ps at output_early {llr_data[130]} clk_core fall
+   PASS views tt early: 1022 arcs within 3% or 10 ps, worst -0.3 ps at output_early llr_ru_last clk_core fall
+   PASS views ff early: 1022 arcs within 3% or 10 ps, worst -0.2 ps at output_early {llr_data[42]} clk_core rise
+   PASS views: every arc of every view within 3% or 10 ps of the block
+
+The flat timing of the three netlists on the block's extraction meets setup and hold at
+both corners, for the first time::
+
+   flat: flat slow setup all 5.063949 ps
+   flat: flat slow hold all 12.083918 ps
+   flat: flat fast hold detector 2.60128 ps
+   flat: flat fast hold pilot 5.076203 ps
+   flat: flat fast hold scan 8.125237 ps
+   flat: flat fast hold all 2.601280 ps
+   PASS flat: the flat stack meets setup and hold at both corners
+
+On the fourth layout the same script read hold at FF -2.9 ps at the pilot inputs; the 6 ps
+input hold margin that the global-route stage now gives the column's inputs
+(``runs/grt_ready_choice.rst``) is what changed at those endpoints. The setup figure at SS
+is the block's own worst path.
+
+Through the views the port items miss, since the stack's budgets count from its clock pins
+while a view carries its block's insertion. The smallest case, one detector input::
+
+   flat: flat slow hold one_port det_i_0[0] 58.956619 ps
+   flat: views slow hold one_port det_i_0[0] -99.994972 ps
+   flat: flat fast hold one_port det_i_0[0] 17.108315 ps
+   flat: views fast hold one_port det_i_0[0] -97.433792 ps
+
+The stack's ``signoff`` run reads the same through the views::
+
+   fail output_setup/func/SS: -0.18574 ns (at least 0), u_dmap_0/det_ready to det_ready_0; 54 of 672 endpoints miss
+   fail hold/func/SS: -0.15742 ns (at least 0), scan_in_0[5] to u_dmap_0/scan_in[5]; 444 of 546 endpoints miss
+   fail output_setup/func/TT: -0.030184 ns (at least 0), u_dmap_0/pil_ready to pil_ready_0; 6 of 672 endpoints miss
+   fail hold/func/TT: -0.13239 ns (at least 0), pil_phase_0[2] to u_dmap_0/pil_phase[2]; 443 of 546 endpoints miss
+   fail hold/func/FF: -0.12109 ns (at least 0), pil_phase_0[2] to u_dmap_0/pil_phase[2]; 444 of 546 endpoints miss
+
+(and the same hold items in mode shift). With the flat column meeting every endpoint at SS
+and FF, these now fail by the reference alone, so their ``signoff/pending`` rows are
+'tool:' rows with that smallest case, and the flat stack timing stands in; TT is not timed
+flat. The two earlier 'tool:' rows were tried again with ``signoff`` 1.6d and fail as
+recorded: parasitics (312 of 1,557 nets, the seam nets between abutting pins) and
+``port_buffers`` (1,128 ports that end on a block pin).
