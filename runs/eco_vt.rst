@@ -116,21 +116,21 @@ and the pin checks pass as before.
 
 .. table:: Fifth layout before and after the stage, ``signoff`` on the routed block
 
-   ==============================  ==============================  ==============================
-   Figure                          Routed (``runs/route_fifth.rst``)  After ``5_4_vt_swap``
-   ==============================  ==============================  ==============================
-   Setup, func, SS                 -30.1 ps, 66 endpoints           +5.1 ps (``sample_1[2]``)
-   Setup, func, TT and FF          met (own timing, outputs         +124.7, +175.4 ps
-                                   included: +6.2, +21.7 ps)
-   Port outputs, SS                -18.9 ps, 7 pass-through arcs    -18.9 ps, the same 7
-   Hold, SS, TT, FF                +22.8, +12.0, +6.3 ps            +22.8, +12.0, +6.3 ps
-   Slew at SS                      4 pins, worst 271.9 ps           4 pins, worst 246.6 ps
-                                                                    (repeater), register net
-                                                                    235.9 ps
-   Slew at TT and FF               1 pin (repeater)                 1 pin (the same)
-   Capacitance                     no miss                          no miss
-   Power, TT workload              89.9 mW (estimate)               89.9 mW (estimate)
-   ==============================  ==============================  ==============================
+   ========================  ====================================  ==============================
+   Figure                    Routed (``runs/route_fifth.rst``)     After ``5_4_vt_swap``
+   ========================  ====================================  ==============================
+   Setup, func, SS           -30.1 ps, 66 endpoints                +5.1 ps (``sample_1[2]``)
+   Setup, func, TT and FF    met (own timing, outputs              +124.7, +175.4 ps
+                             included: +6.2, +21.7 ps)
+   Port outputs, SS          -18.9 ps, 7 pass-through arcs         -18.9 ps, the same 7
+   Hold, SS, TT, FF          +22.8, +12.0, +6.3 ps                 +22.8, +12.0, +6.3 ps
+   Slew at SS                4 pins, worst 271.9 ps                4 pins, worst 246.6 ps
+                                                                   (repeater), register net
+                                                                   235.9 ps
+   Slew at TT and FF         1 pin (repeater)                      1 pin (the same)
+   Capacitance               no miss                               no miss
+   Power, TT workload        89.9 mW (estimate)                    89.9 mW (estimate)
+   ========================  ====================================  ==============================
 
 What is left
 ------------
@@ -145,7 +145,7 @@ What is left
   which has not ended clean on any layout.
 
 Views, stack and flat stack timing of the repaired layout
---------------------------------------------------------
+---------------------------------------------------------
 
 From the final database, with the same ``-o`` for the stages before it::
 

@@ -22,6 +22,15 @@ dmap,synth_cells,133231
 dmap,timed_endpoints,70524
 dmap,wire_length_um,1.17651e+06
 dmap_stack,cell_area_um2,0
-dmap_stack,core_area_um2,177234
-dmap_stack,die_area_um2,177234
-dmap_stack,wire_length_um,0
+dmap_stack,core_area_um2,178339
+dmap_stack,die_area_um2,178358
+dmap_stack,excepted_endpoints,6
+dmap_stack,exceptions,7
+dmap_stack,hold_slack_ns,-0.157423
+dmap_stack,max_delays_ns,0.892857
+dmap_stack,period_ns,0.892857
+dmap_stack,power_mw,262.2
+dmap_stack,setup_slack_ns,-0.185742
+dmap_stack,synth_cells,0
+dmap_stack,timed_endpoints,2442
+dmap_stack,wire_length_um,477.657
