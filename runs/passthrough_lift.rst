@@ -1,5 +1,5 @@
 Pass-through guides on M5: the router's lowest layer came from the clock range
-==========================================================================
+==============================================================================
 
 The routed fourth layout had 26 pass-through stage nets with 3,664 um of M5
 (``runs/route_fourth.rst``), among them the two slow stages of ``ahb_hsize[2]`` (86.6 and
@@ -113,3 +113,25 @@ and 98.0 and 31.9 um from the last repeater to the south pin, where the stage's 
 The arc's length is thus set by the lane's offset from the pins as well as by the repeater
 pitch; the floorplan's note keeps 60 ps between this estimate and 250 ps, and the worst arc
 here has none of it.
+
+Trial: M7 outside the lane bands closed to the through nets
+-----------------------------------------------------------
+
+On the fifth layout the through wires left their lanes for M7 over the macros
+(``runs/route_fifth.rst``). ``scripts/passthrough_closed_trial.tcl`` repeats the
+pass-through route on the same global-route database with a region adjustment of 1.0 on
+M7 outside the two lane bands (west 39.2 to 51.9 um, east 77.1 to 95.1 um), so that a net
+that does not fit in a lane shows as overflow; M6 keeps 0.5. On 4 threads it ran 28 min,
+against about 3 for the stage, and ended::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   passthrough: 530 nets, 9250 guides on M6 and M7, 4295 below at their pins, 0 nets with guides below M6 away from their pins
+
+Its congestion report lists 1,912 congested gcells with a total overflow of 2,088: 1,856
+vertical (M7) and 56 horizontal. 1,223 of them lie within 20 um of the north or south
+edge, where the through nets' pins spread over the whole width while the lanes take only
+30.6 um of it; of the 689 in the middle rows, 198 lie in the west lane, 118 in the east
+lane and 373 outside both, where M7 was closed. The lanes have 150 open M7 tracks (63
+west, 87 east). So, as drawn, the lanes do not take every through net, and a closed M7
+would need open rows near the edges for the fan-in to the pins. Neither change has been
+made; the trial was not routed in detail.
