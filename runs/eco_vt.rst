@@ -103,7 +103,12 @@ min) gave::
    SIGNOFF PARTIAL dmap (not signed off): 0 passed; open: slack, electrical; not run: ...
 
 so every check of the block now passes but the two with pending rows: the pass-through
-arcs (``output_setup``) and slew. ``runs/signoff.csv`` holds the full run's figures.
+arcs (``output_setup``) and slew. The full run, repeated at commit cdce662 with the same
+database (``--record -j 8``, 60 min), ended::
+
+   SIGNOFF OPEN dmap (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures, which ``runs/signoff.csv`` holds.
 
 ``make check-targets`` on the final database with the same extraction::
 
@@ -195,7 +200,18 @@ The stack's ``signoff`` run reads the same through the views::
    fail hold/func/TT: -0.13239 ns (at least 0), pil_phase_0[2] to u_dmap_0/pil_phase[2]; 443 of 546 endpoints miss
    fail hold/func/FF: -0.12109 ns (at least 0), pil_phase_0[2] to u_dmap_0/pil_phase[2]; 444 of 546 endpoints miss
 
-(and the same hold items in mode shift). With the flat column meeting every endpoint at SS
+(and the same hold items in mode shift). The stack's full run (``--record -j 8``, about 56
+min, DRC on 370 of the die's 1,848 windows) ended::
+
+   SIGNOFF FAIL dmap_stack (not signed off): 24 passed; failed: levels; open: parasitics, slack, electrical; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+``levels`` failed because the block's report then said FAIL; after the block's repeated
+run, ``--only levels`` reads::
+
+   OPEN  levels       0 of 1 items passed, 3 s
+           fail dmap: build/signoff/dmap/report.json says OPEN [open: listed at the block's level]
+
+so the stack stands OPEN, on its 'tool:' rows and on the block's open items. With the flat column meeting every endpoint at SS
 and FF, these now fail by the reference alone, so their ``signoff/pending`` rows are
 'tool:' rows with that smallest case, and the flat stack timing stands in; TT is not timed
 flat. The two earlier 'tool:' rows were tried again with ``signoff`` 1.6d and fail as
