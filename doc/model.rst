@@ -78,6 +78,11 @@ positions, rising within each range.
    mod_b12          one-stream entries, one packet of 2 symbols           486
    su80_1ss         996-tone, one stream, BITS 8, 2 symbols               654     0       0
    su160_1ss        2x996, one stream, BITS 10, 2 symbols                 1,634   0       0
+   ru26_1ss to      one entry of each single-user shape (26, 52, 106,     144 to  0       0
+   ru2x996_2ss      242 and 484 with one and two streams, 996 with two,   11,760
+                    2x996 with one and two), BITS 12, one packet of 12
+                    symbols (6 for 2x996)
+   ru242_1ss_b10    242-tone, one stream, BITS 10, 12 symbols             1,176   0       0
    multiru          9 entries: 26 (one and two streams), 52 (one and      1,054   0       24
                     two), 106 (one and two), 242 at BITS 1, and a 484
                     range shared by two one-stream users
@@ -92,12 +97,21 @@ positions, rising within each range.
                     BITS 12, 2 symbols
    shared4x996      4x996 range shared by two one-stream users, both at   7,840   0       3,936
                     BITS 12, 2 symbols
+   table16_nsd102   16 one-stream entries of NSD 102 (DTM 6), BITS 12,    816     0       0
+                    one symbol
+   table16_nsd2     16 one-stream entries of NSD 2, BITS 12, one packet   192     0       0
+                    of 12 symbols
+   spill            106-tone one-stream entries at BITS 10, 12 and 10,    1,656   0       0
+                    then a two-tone entry at BITS 4, one packet of 12
+                    symbols
    pilot_twice      242-tone two-stream, packets of 3 and 2 symbols,      780     0x2     0
                     second pilot sent twice
    pilot_missing    as above, third pilot not sent                        780     0x1     0
    seq_tone         two entries, 4 symbols: falling ``det_tone`` in the   360     0x4     0
                     first, ``det_eos`` at beat 160 of 219 in the second,
                     one extra beat after the third
+   eos_held         106-tone one-stream entry, BITS 12, 3 symbols,        153     0x4     0
+                    ``det_eos`` at beat 15 of 51 in the third
    seq_stream       two entries, 2 symbols, three wrong ``det_stream``    180     0x8     0
                     lanes
    small            242-tone two-stream, BITS 6, 2 symbols                234     0       0
@@ -117,7 +131,8 @@ the third symbol is derotated with the second pilot and the fourth pilot is disc
 at the second packet start. In ``pilot_missing`` the third symbol reuses the second
 pilot. The codewords of the pilot cases fill two symbols, so the third symbol of the
 first packet carries LLRs that belong to no codeword. In ``seq_tone`` 32 beats of the
-second symbol hold stale tones and are marked as not compared.
+second symbol hold stale tones and are marked as not compared, and in ``eos_held`` 39
+beats of the third.
 
 The verification description leaves a few fields to the model. They mean this:
 

@@ -179,6 +179,33 @@ def case_single_user(name, nsd, bits, start):
     return build
 
 
+def case_full_rate(name, nsd, two_stream, symbols, bits=12):
+    # One entry, at BITS 12 a read cycle of two tones to a beat, over a packet long enough
+    # to show a drain that grows from symbol to symbol.
+    def build(rng):
+        entry = ru_entry(nsd, bits, two_stream=two_stream, symbols=symbols)
+        found = packets([entry], [symbols], rng)
+        return Case(name, [entry], flatten(found), [p for p, _ in found], expect_splits=0)
+    return build
+
+
+def case_sixteen(name, nsd, symbols):
+    def build(rng):
+        entries = [ru_entry(nsd, 12, symbols=symbols) for _ in range(16)]
+        found = packets(entries, [symbols], rng)
+        return Case(name, entries, flatten(found), [p for p, _ in found], expect_splits=0)
+    return build
+
+
+def case_spill(rng):
+    # Entries at BITS 10 whose last LLRs spill into a second beat, each followed in the
+    # symbol by an entry whose first slot closes a beat, by its BITS or by its end.
+    entries = [ru_entry(102, 10, symbols=12), ru_entry(102, 12, symbols=12),
+               ru_entry(102, 10, symbols=12), ru_entry(2, 4, symbols=12)]
+    found = packets(entries, [12], rng)
+    return Case("spill", entries, flatten(found), [p for p, _ in found], expect_splits=0)
+
+
 def case_multiru(rng):
     entries = [ru_entry(24, 2), ru_entry(24, 4, two_stream=True), ru_entry(48, 6, two_stream=True),
                ru_entry(48, 8), ru_entry(102, 10), ru_entry(102, 4, two_stream=True),
@@ -259,6 +286,20 @@ def case_seq_tone(rng):
                 expect_status=dm.TONE_ERR)
 
 
+def case_eos_held(rng):
+    # Three symbols of one 106-tone one-stream entry. The third ends early on the beat
+    # of tones 28 and 29, inside word 3 of its buffer, while the first symbol of that
+    # buffer is still to be read.
+    entries = [ru_entry(102, 12, symbols=3)]
+    symbols = packets(entries, [3], rng)
+    pilot, beats = symbols[2]
+    beats = beats[:15]
+    beats[-1].eos = True
+    symbols[2] = (pilot, beats)
+    return Case("eos_held", entries, flatten(symbols), [p for p, _ in symbols],
+                expect_status=dm.TONE_ERR, expect_splits=0)
+
+
 def case_seq_stream(rng):
     entries = [ru_entry(234, 4), ru_entry(102, 6, two_stream=True)]
     symbols = packets(entries, [2], rng)
@@ -300,21 +341,33 @@ def case_overdrive(rng):
     return Case("overdrive", entries, flatten(symbols), [p for p, _ in symbols])
 
 
+# single-user shapes at full rate: RU size, NSD, streams, symbols
+FULL_RATE = [(26, 24, 1, 12), (26, 24, 2, 12), (52, 48, 1, 12), (52, 48, 2, 12), (106, 102, 1, 12),
+             (106, 102, 2, 12), (242, 234, 1, 12), (242, 234, 2, 12), (484, 468, 1, 12),
+             (484, 468, 2, 12), (996, 980, 2, 12), ("2x996", 1960, 1, 6), ("2x996", 1960, 2, 6)]
+
 BUILDERS = {
     "small": case_small,
     "workload": case_workload,
     **{f"mod_b{bits}": (lambda rng, bits=bits: case_modulation(bits, rng)) for bits in dm.BITS_VALUES},
     "su80_1ss": case_single_user("su80_1ss", 980, 8, -512),
     "su160_1ss": case_single_user("su160_1ss", 1960, 10, -1024),
+    **{f"ru{size}_{streams}ss": case_full_rate(f"ru{size}_{streams}ss", nsd, streams == 2, symbols)
+       for size, nsd, streams, symbols in FULL_RATE},
+    "ru242_1ss_b10": case_full_rate("ru242_1ss_b10", 234, False, 12, bits=10),
     "multiru": case_multiru,
     "table16": case_table16,
     "shared996": case_shared996,
     "shared4x242": case_shared4x242,
     "shared2x996": case_shared_subblocks("shared2x996", 1960, 2),
     "shared4x996": case_shared_subblocks("shared4x996", 3920, 2),
+    "table16_nsd102": case_sixteen("table16_nsd102", 102, 1),
+    "table16_nsd2": case_sixteen("table16_nsd2", 2, 12),
+    "spill": case_spill,
     "pilot_twice": case_pilot_twice,
     "pilot_missing": case_pilot_missing,
     "seq_tone": case_seq_tone,
+    "eos_held": case_eos_held,
     "seq_stream": case_seq_stream,
     "overdrive": case_overdrive,
 }

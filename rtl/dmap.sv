@@ -179,6 +179,7 @@ module dmap
     .fab_status          (fab_status),
     .fab_count           (fab_count),
     .take                (take),
+    .table_busy          (table_busy),
     .commit_request      (commit_request),
     .table_valid         (table_valid),
     .table_err           (table_err),

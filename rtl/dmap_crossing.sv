@@ -17,6 +17,7 @@ module dmap_crossing (
 
   // core side
   input  logic        take,
+  input  logic        table_busy,
   output logic        commit_request,
   input  logic        table_valid,
   input  logic        table_err,
@@ -62,7 +63,8 @@ module dmap_crossing (
     .q   (commit_ack_fab)
   );
 
-  assign commit_pending = commit_req || commit_ack_fab;
+  // Hold pending up to the edge that sets COMMIT_DONE, so that no read sees neither.
+  assign commit_pending = commit_req || commit_ack_fab || commit_ack_seen;
   assign commit_complete = commit_ack_seen && !commit_ack_fab && !commit_req;
 
   always_ff @(posedge clk_fab) begin
@@ -107,13 +109,26 @@ module dmap_crossing (
     end
   end
 
-  // acknowledge on take, drop after the request falls
-  assign commit_request = commit_req_core && !commit_ack && !core_reset;
+  // Raise the acknowledge only once the table check has written its verdict, so
+  // that the verdict crosses ahead of COMMIT_DONE.
+  logic commit_taken;
+
+  assign commit_request = commit_req_core && !commit_ack && !commit_taken && !core_reset;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      commit_taken <= 1'b0;
+    end else if (take) begin
+      commit_taken <= 1'b1;
+    end else if (!table_busy) begin
+      commit_taken <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       commit_ack <= 1'b0;
-    end else if (take) begin
+    end else if (commit_taken && !table_busy) begin
       commit_ack <= 1'b1;
     end else if (!commit_req_core) begin
       commit_ack <= 1'b0;

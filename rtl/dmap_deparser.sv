@@ -265,9 +265,6 @@ module dmap_deparser
   logic            slot_entry_end;
   frame_tag_t      slot_tag;
   logic            emit_pointer;
-  logic [4:0]      fill;
-  logic [5:0]      fill_sum;
-  logic            spill;
 
   function automatic logic [2:0] dimension_bits(logic [3:0] bits);
     if (bits >= 4'd12) begin
@@ -315,14 +312,9 @@ module dmap_deparser
   logic [2:0] next_bits;
   logic [5:0] next_llrs;
 
-  // An entry whose last LLRs spill into a second beat is followed by an idle
-  // slot, so that the packer can send that beat.
-  assign fill_sum = {1'b0, fill} + slot_llrs;
-  assign spill = slot_valid && slot_entry_end && (fill_sum > 6'(BEAT_LLRS));
-
   assign continue_frame = slot_valid && !slot_frame_done;
   assign frame_arriving = pop && head.tag.frame_last && (collect_buffer == emit_pointer);
-  assign start_frame = !spill && !continue_frame && (frame_full[emit_pointer] || frame_arriving);
+  assign start_frame = !continue_frame && (frame_full[emit_pointer] || frame_arriving);
   assign start_tag = frame_full[emit_pointer] ? frame_tag[emit_pointer] : head.tag.frame;
 
   for (genvar b = 0; b < 2; b++) begin : g_release
@@ -351,20 +343,10 @@ module dmap_deparser
     if (reset) begin
       slot_valid <= 1'b0;
       emit_pointer <= 1'b0;
-      fill <= '0;
     end else if (run_slot) begin
       slot_valid <= next_valid;
       if (start_frame) begin
         emit_pointer <= !emit_pointer;
-      end
-      if (slot_valid) begin
-        if (slot_entry_end) begin
-          fill <= '0;
-        end else if (fill_sum >= 6'(BEAT_LLRS)) begin
-          fill <= 5'(fill_sum - 6'(BEAT_LLRS));
-        end else begin
-          fill <= 5'(fill_sum);
-        end
       end
     end
   end
@@ -514,12 +496,19 @@ module dmap_deparser
   // pack the chunk behind the open beat
   logic [BEAT_LLRS-1:0][5:0]   open_beat;
   logic [4:0]                  open_fill;
-  logic                        flush;
-  logic [3:0]                  flush_entry;
-  logic                        flush_symbol_last;
   logic                        entry_first;
   logic [2*BEAT_LLRS-1:0][5:0] combined;
   logic [5:0]                  total;
+
+  // closed beat that waits a cycle
+  logic                        flush;
+  logic                        flush_next;
+  logic [BEAT_LLRS-1:0][5:0]   flush_beat;
+  logic [4:0]                  flush_fill;
+  logic [3:0]                  flush_entry;
+  logic                        flush_first;
+  logic                        flush_ru_last;
+  logic                        flush_symbol_last;
 
   // shift the chunk by whole LLRs, one fill bit per stage
   logic [2*BEAT_LLRS-1:0][5:0] shifted;
@@ -570,10 +559,10 @@ module dmap_deparser
     pack_symbol_last = unit_symbol_last[LLR_STAGES-1];
     if (flush) begin
       pack_beat = 1'b1;
-      pack_data = open_beat;
-      pack_count = open_fill;
+      pack_data = flush_beat;
+      pack_count = flush_fill;
       pack_entry = flush_entry;
-      pack_ru_last = 1'b1;
+      pack_ru_last = flush_ru_last;
       pack_symbol_last = flush_symbol_last;
     end else if (chunk_valid) begin
       if (unit_entry_end[LLR_STAGES-1]) begin
@@ -585,6 +574,24 @@ module dmap_deparser
     end
   end
 
+  // The LLRs that spill past a beat at an entry's end go out as a flush beat
+  // in the next cycle. The open beat is empty in that cycle, so its chunk
+  // closes a beat only if it fills one or ends its entry, and that beat then
+  // waits as the next flush. No chunk is ever held back, and at most one
+  // closed beat waits.
+  always_comb begin
+    flush_next = 1'b0;
+    if (chunk_valid) begin
+      if (flush) begin
+        flush_next = unit_entry_end[LLR_STAGES-1] || (total >= 6'(BEAT_LLRS));
+      end else begin
+        flush_next = unit_entry_end[LLR_STAGES-1] && (total > 6'(BEAT_LLRS));
+      end
+    end
+  end
+
+  // Mark whether the next beat starts an entry. In a flush cycle the mark is
+  // for the chunk instead, which needs it for its own flush.
   always_ff @(posedge clk) begin
     if (reset) begin
       open_fill <= '0;
@@ -594,17 +601,14 @@ module dmap_deparser
     end else if (run_pack) begin
       beat_valid <= pack_beat;
       if (pack_beat) begin
-        entry_first <= pack_ru_last;
+        entry_first <= flush_next ? unit_entry_end[LLR_STAGES-1] : pack_ru_last;
       end
-      if (flush) begin
-        flush <= 1'b0;
-        open_fill <= '0;
-      end else if (chunk_valid) begin
-        if (unit_entry_end[LLR_STAGES-1] && (total <= 6'(BEAT_LLRS))) begin
+      flush <= flush_next;
+      if (chunk_valid) begin
+        if (unit_entry_end[LLR_STAGES-1]) begin
           open_fill <= '0;
         end else if (total >= 6'(BEAT_LLRS)) begin
           open_fill <= 5'(total - 6'(BEAT_LLRS));
-          flush <= unit_entry_end[LLR_STAGES-1];
         end else begin
           open_fill <= 5'(total);
         end
@@ -616,24 +620,24 @@ module dmap_deparser
   always_ff @(posedge clk) begin
     if (reset) begin
       open_beat <= '0;
-    end else if (run_pack) begin
-      if (flush) begin
+    end else if (run_pack && chunk_valid) begin
+      if (unit_entry_end[LLR_STAGES-1]) begin
         open_beat <= '0;
-      end else if (chunk_valid) begin
-        if (unit_entry_end[LLR_STAGES-1] && (total <= 6'(BEAT_LLRS))) begin
-          open_beat <= '0;
-        end else if (total >= 6'(BEAT_LLRS)) begin
-          open_beat <= combined[2*BEAT_LLRS-1:BEAT_LLRS];
-        end else begin
-          open_beat <= combined[BEAT_LLRS-1:0];
-        end
+      end else if (total >= 6'(BEAT_LLRS)) begin
+        open_beat <= combined[2*BEAT_LLRS-1:BEAT_LLRS];
+      end else begin
+        open_beat <= combined[BEAT_LLRS-1:0];
       end
     end
   end
 
+  // load the flush from the spill, or from the chunk of a flush cycle
   always_ff @(posedge clk) begin
-    if (run_pack && !flush && chunk_valid) begin
+    if (run_pack && chunk_valid && (flush || unit_entry_end[LLR_STAGES-1])) begin
+      flush_beat <= flush ? chunk : combined[2*BEAT_LLRS-1:BEAT_LLRS];
+      flush_fill <= flush ? 5'(chunk_llrs) : 5'(total - 6'(BEAT_LLRS));
       flush_entry <= unit_entry[LLR_STAGES-1];
+      flush_ru_last <= !flush || unit_entry_end[LLR_STAGES-1];
       flush_symbol_last <= unit_symbol_last[LLR_STAGES-1];
       flush_cwlen <= chunk_cwlen;
     end
@@ -687,37 +691,56 @@ module dmap_deparser
   logic [3:0]            held_entry;
   logic                  held_valid;
   logic                  pack_init;
+  logic                  beat_init;
   logic                  pack_use_held;
   logic                  beat_use_held;
   logic [ENTRIES-1:0]    held_select;
   codeword_state_t       stored_state;
   codeword_state_t       pack_preload;
+  logic                  pack_boundary;
+  codeword_state_t       flush_preload;
+  logic                  flush_boundary;
   logic [4:0]            boundary_count;
   logic                  preload_boundary;
 
-  // A flush beat always follows a beat of its own entry and takes the held
-  // state, so the preload and its boundary are found for the chunk alone,
-  // which keeps flush out of both. A flush beat never starts an entry
-  // either, because entry_first is low while flush is high.
+  // The preload and its boundary are found for the chunk alone, which keeps
+  // flush out of both. A flush beat that continues its entry follows a beat
+  // of that entry and takes the held state. One that starts its entry takes
+  // the preload found for its chunk in the cycle before. No beat of that
+  // entry is in flight then, because that needs a table of one or two
+  // entries that all close a beat in their first slot, and such a table
+  // never spills, which alone starts a run of flush cycles.
   // The saved state of an entry is written back from the held state a cycle
   // late, so the held state also bypasses the saved state here.
   assign stored_state = (held_valid && (held_entry == unit_entry[LLR_STAGES-1])) ? held_state
                                                                                 : saved_state[unit_entry[LLR_STAGES-1]];
   assign pack_init = unit_packet_first[LLR_STAGES-1] && entry_first;
   assign pack_preload = pack_init ? chunk_initial : stored_state;
-  assign pack_use_held = !pack_init && (beat_valid ? (beat_entry == pack_entry)
+  assign pack_boundary = (pack_preload.codewords != 16'd0) && (pack_preload.left[12:5] == 8'd0)
+                      && (pack_preload.left[4:0] <= chunk_count);
+  assign beat_init = flush ? flush_first : pack_init;
+  assign pack_use_held = !beat_init && (beat_valid ? (beat_entry == pack_entry)
                                                    : (held_valid && (held_entry == pack_entry)));
+
+  // keep the preload of a flush that starts its entry
+  always_ff @(posedge clk) begin
+    if (run_pack && chunk_valid && (flush || unit_entry_end[LLR_STAGES-1])) begin
+      flush_first <= flush && pack_init;
+      flush_preload <= pack_preload;
+      flush_boundary <= pack_boundary;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (run_beat) begin
       beat_data <= pack_data;
       beat_entry <= pack_entry;
       beat_use_held <= pack_use_held;
-      beat_first <= pack_init;
+      beat_first <= beat_init;
       beat_ru_last <= pack_ru_last;
       beat_symbol_last <= pack_symbol_last && pack_ru_last;
       beat_cwlen <= flush ? flush_cwlen : chunk_cwlen;
-      beat_preload <= pack_preload;
+      beat_preload <= flush ? flush_preload : pack_preload;
     end
   end
 
@@ -741,8 +764,7 @@ module dmap_deparser
   // reaches too many loads to set the port's boundary position in time.
   always_ff @(posedge clk) begin
     if (run_beat) begin
-      preload_boundary <= (pack_preload.codewords != 16'd0) && (pack_preload.left[12:5] == 8'd0)
-                       && (pack_preload.left[4:0] <= chunk_count);
+      preload_boundary <= flush ? flush_boundary : pack_boundary;
     end
   end
 

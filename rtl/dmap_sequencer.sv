@@ -161,42 +161,48 @@ module dmap_sequencer
     end
   end
 
-  // configuration of the next entry, prepared a cycle ahead
-  logic [3:0]    next_index;
-  logic [3:0]    following_index;
-  logic          next_ready;
-  logic          just_loaded;
-  logic          was_active;
-  entry_config_t next_config;
-  entry_config_t prepared;
-  ru_active_t    ahead_entry;
-  ru_active_t    held_entry;
-  ru_active_t    next_entry;
-  logic [11:0]   nsub;
-  logic [13:0]   dtm;
-  logic [13:0]   wide_nsub;
+  // configurations of the next two entries
+  logic [3:0]          make_index;
+  logic                make;
+  logic                making;
+  logic                making_slot;
+  logic                fill_slot;
+  logic [1:0]          queued;
+  logic [1:0]          slot_ready;
+  logic [1:0]          slot_ready_next;
+  logic                next_slot;
+  logic                next_slot_next;
+  logic                next_ready;
+  entry_config_t [1:0] slot_config;
+  entry_config_t       next_config;
+  entry_config_t       prepared;
+  logic [3:0]          row_index;
+  ru_active_t          row_entry;
+  logic [11:0]         nsub;
+  logic [13:0]         dtm;
+  logic [13:0]         wide_nsub;
 
-  assign nsub = next_entry.cfg.nsd >> next_entry.cfg.nseg;
-  assign dtm = {9'd0, next_entry.cfg.dtm};
+  assign nsub = row_entry.cfg.nsd >> row_entry.cfg.nseg;
+  assign dtm = {9'd0, row_entry.cfg.dtm};
   assign wide_nsub = {2'd0, nsub};
 
   always_comb begin
-    prepared.index = next_index;
-    prepared.last = ({1'b0, next_index} + 5'd1) >= nru;
-    prepared.bits = next_entry.cfg.bits;
-    prepared.base = next_entry.base;
-    prepared.range_two = next_entry.range_two;
-    prepared.two_stream = next_entry.cfg.two_stream;
-    prepared.position = next_entry.position;
-    prepared.single = !next_entry.cfg.two_stream && (next_entry.cfg.nseg == 2'd0);
-    case ({next_entry.cfg.two_stream, next_entry.cfg.nseg})
+    prepared.index = row_index;
+    prepared.last = ({1'b0, row_index} + 5'd1) >= nru;
+    prepared.bits = row_entry.cfg.bits;
+    prepared.base = row_entry.base;
+    prepared.range_two = row_entry.range_two;
+    prepared.two_stream = row_entry.cfg.two_stream;
+    prepared.position = row_entry.position;
+    prepared.single = !row_entry.cfg.two_stream && (row_entry.cfg.nseg == 2'd0);
+    case ({row_entry.cfg.two_stream, row_entry.cfg.nseg})
       3'b1_01: prepared.group_cycles = 2'd1;
       3'b0_10: prepared.group_cycles = 2'd1;
       3'b1_10: prepared.group_cycles = 2'd3;
       3'b1_11: prepared.group_cycles = 2'd3;
       default: prepared.group_cycles = 2'd0;
     endcase
-    case ({next_entry.cfg.two_stream, next_entry.cfg.nseg})
+    case ({row_entry.cfg.two_stream, row_entry.cfg.nseg})
       3'b0_00: prepared.group_tones = 4'd4;
       3'b1_00: prepared.group_tones = 4'd2;
       3'b0_01: prepared.group_tones = 4'd2;
@@ -217,8 +223,12 @@ module dmap_sequencer
   end
 
   always_ff @(posedge clk) begin
-    next_config <= prepared;
+    if (making) begin
+      slot_config[making_slot] <= prepared;
+    end
   end
+
+  assign next_config = slot_config[next_slot];
 
   // generator state
   entry_config_t current;
@@ -349,17 +359,9 @@ module dmap_sequencer
     if (reset) begin
       active <= 1'b0;
       loaded <= 1'b0;
-      next_index <= '0;
-      following_index <= '0;
-      next_ready <= 1'b0;
-      just_loaded <= 1'b0;
-      was_active <= 1'b0;
       symbol_buffer <= 1'b1;
       symbol_packet <= 1'b0;
     end else begin
-      next_ready <= !load;
-      just_loaded <= load;
-      was_active <= active;
       if (start_symbol) begin
         active <= 1'b1;
         symbol_buffer <= !symbol_buffer;
@@ -372,39 +374,57 @@ module dmap_sequencer
       end else if (entry_done) begin
         loaded <= 1'b0;
       end
-
-      // step both indices, wrapping at nru
-      if (load) begin
-        next_index <= following_index;
-        if ({1'b0, following_index} + 5'd1 >= nru) begin
-          following_index <= '0;
-        end else begin
-          following_index <= following_index + 4'd1;
-        end
-      end else if (!active) begin
-        following_index <= (nru > 5'd1) ? 4'd1 : 4'd0;
-      end
     end
   end
 
-  // Read the table by following_index, which runs one entry ahead of
-  // next_index, so that the read and the configuration arithmetic fall in
-  // separate cycles. In the cycle after a load, ahead_entry is the new next
-  // entry, and it is held from then on. While no symbol is active,
-  // next_index is 0 and entry 0 is copied from the table in every cycle, so
-  // that a new table is seen. The copy starts a cycle after a symbol ends,
-  // so that a delayed copy of active drives the wide select and active
-  // keeps its small load on the load path.
+  // Keep the next two entries in a ring of two slots, with the table read a
+  // cycle ahead of the arithmetic. A load starts the entry after them at once,
+  // so that entries of one pair follow each other without a gap. The ring
+  // restarts at entry 0 while the table is not valid, to pick up a new table.
+  assign make = table_valid && ((queued != 2'd2) || load);
+  assign next_slot_next = next_slot ^ load;
+
+  always_comb begin
+    slot_ready_next = slot_ready;
+    if (load) begin
+      slot_ready_next[next_slot] = 1'b0;
+    end
+    if (making) begin
+      slot_ready_next[making_slot] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    ahead_entry <= ru_table[following_index];
-    if (active || was_active) begin
-      held_entry <= next_entry;
+    if (reset || !table_valid) begin
+      make_index <= '0;
+      making <= 1'b0;
+      fill_slot <= 1'b0;
+      queued <= '0;
+      slot_ready <= '0;
+      next_slot <= 1'b0;
+      next_ready <= 1'b0;
     end else begin
-      held_entry <= ru_table[0];
+      making <= make;
+      if (make) begin
+        fill_slot <= !fill_slot;
+        if ({1'b0, make_index} + 5'd1 >= nru) begin
+          make_index <= '0;
+        end else begin
+          make_index <= make_index + 4'd1;
+        end
+      end
+      queued <= queued + {1'b0, make} - {1'b0, load};
+      slot_ready <= slot_ready_next;
+      next_slot <= next_slot_next;
+      next_ready <= slot_ready_next[next_slot_next];
     end
   end
 
-  assign next_entry = just_loaded ? ahead_entry : held_entry;
+  always_ff @(posedge clk) begin
+    row_entry <= ru_table[make_index];
+    row_index <= make_index;
+    making_slot <= fill_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -582,6 +602,8 @@ module dmap_sequencer
   read_t [3:0][1:0] pending_item;
   logic [3:0]       pending_split;
   pair_info_t       pending_info;
+  logic             pending_window;
+  logic             pending_frame_last;
   logic             pending_busy;
   logic [3:0]       pending_lowest;
   logic [3:0]       pending_rest;
@@ -598,6 +620,11 @@ module dmap_sequencer
   logic             fire;
   logic             pair2_consumed;
   logic             pair2_to_half;
+  logic             pair2_direct;
+  logic             pair2_to_pending;
+  read_t [1:0][1:0] direct_item;
+  logic [1:0]       direct_mask;
+  logic [1:0]       direct_split;
   read_t [1:0]      issue_read;
   logic             issue_frame_last;
   logic             issue_window;
@@ -616,7 +643,30 @@ module dmap_sequencer
   assign fire = candidate && credit_ok && drain_ok;
 
   assign pair2_to_half = pair2_valid && (pair2_kind == WINDOW_FIRST) && !first_half_valid;
-  assign pair2_consumed = pair2_to_half || (fire && ((from_group && !group_hold) || from_window));
+
+  // Queue a group pair or short window behind the last pending item, so that
+  // a later first half still loads while an item issues.
+  assign pair2_direct = pair2_valid && ((pair2_kind == GROUP_PAIR) || short_window);
+  assign pair2_to_pending = from_pending && (pending_rest == '0) && pair2_direct;
+  assign pair2_consumed = pair2_to_half
+                       || (fire && ((from_group && !group_hold) || from_window || pair2_to_pending));
+
+  // items of a group pair or short window
+  always_comb begin
+    if (short_window) begin
+      direct_item = window_item[1:0];
+      direct_mask = window_mask[1:0];
+      direct_split = window_split[1:0];
+    end else begin
+      direct_item[0] = pair2_read;
+      direct_item[0][1].valid = !group_hold;
+      direct_item[1] = pair2_read;
+      direct_item[1][0].valid = 1'b0;
+      direct_mask = {group_hold, 1'b1};
+      direct_split = {1'b0, group_hold};
+    end
+  end
+
   assign advance = !pair2_valid || pair2_consumed;
 
   always_comb begin
@@ -632,7 +682,8 @@ module dmap_sequencer
           issue_split = pending_split[n];
         end
       end
-      issue_frame_last = pending_rest == '0;
+      issue_frame_last = (pending_rest == '0) && pending_frame_last;
+      issue_window = pending_window;
       issue_info = pending_info;
     end else if (from_group) begin
       issue_read = pair2_read;
@@ -658,7 +709,9 @@ module dmap_sequencer
       end else if (fire && from_window && !short_window) begin
         first_half_valid <= 1'b0;
       end
-      if (fire && from_pending) begin
+      if (fire && pair2_to_pending) begin
+        pending_mask <= {2'b00, direct_mask};
+      end else if (fire && from_pending) begin
         pending_mask <= pending_rest;
       end else if (fire && from_window) begin
         pending_mask <= window_mask & 4'b1110;
@@ -689,6 +742,14 @@ module dmap_sequencer
       pending_item <= window_item;
       pending_split <= window_split;
       pending_info <= pair2_info;
+      pending_window <= 1'b1;
+      pending_frame_last <= 1'b1;
+    end else if (fire && pair2_to_pending) begin
+      pending_item[1:0] <= direct_item;
+      pending_split[1:0] <= direct_split;
+      pending_info <= pair2_info;
+      pending_window <= short_window;
+      pending_frame_last <= short_window || pair2_frame_last;
     end
   end
 

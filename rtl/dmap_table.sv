@@ -149,6 +149,7 @@ module dmap_table
     end else if (take) begin
       table_busy <= 1'b1;
       table_valid <= 1'b0;
+      table_err <= 1'b0;
     end else if (finished) begin
       table_busy <= 1'b0;
       table_valid <= !bad && nru != 5'd0 && nru <= 5'(ENTRIES) && next_base <= 15'(WORDS);

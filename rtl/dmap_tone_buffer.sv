@@ -238,6 +238,11 @@ module dmap_tone_buffer
     logic             gathered;
     logic             waiting;
     logic             complete;
+    logic             word_end;
+    logic             launch_now;
+    logic [7:0]       beat_address;
+    logic [7:0]       launch_address;
+    logic             launch_buffer;
     logic [1:0]       read_hit;
     logic [7:0]       read_address;
     logic [1:0]       write_hit;
@@ -268,7 +273,13 @@ module dmap_tone_buffer
                    || (hit[1] && beat.word_last[1])
                    || (beat_moves && beat.symbol_end && (hit != 2'b00 || (gathered && !waiting)));
 
-    assign launch[i] = waiting && !owned[gather_buffer];
+    // Launch a word in the cycle of its last tone, so that the next symbol's
+    // first beat can use the slot in the cycle after. A word that waits for
+    // the read side, or that a flush ends, is launched from the waiting state.
+    assign word_end = ((beat.word[0][1:0] == 2'(i)) && (beat.word_last[0] || beat.symbol_end))
+                   || ((beat.word[1][1:0] == 2'(i)) && (beat.word_last[1] || beat.symbol_end));
+    assign launch_now = beat_moves && word_end && !owned[beat_buffer];
+    assign launch[i] = (waiting && !owned[gather_buffer]) || launch_now;
     assign gathered_slot[i] = gathered;
     assign pending[i] = waiting;
 
@@ -325,8 +336,11 @@ module dmap_tone_buffer
     assign read_hit[0] = read_valid[0] && (read_word[0][1:0] == 2'(i));
     assign read_hit[1] = read_valid[1] && (read_word[1][1:0] == 2'(i));
     assign read_address = read_hit[0] ? read_word[0][9:2] : read_word[1][9:2];
-    assign write_hit[0] = launch[i] && !gather_buffer;
-    assign write_hit[1] = launch[i] && gather_buffer;
+    assign beat_address = (beat.word[0][1:0] == 2'(i)) ? beat.word[0][9:2] : beat.word[1][9:2];
+    assign launch_address = waiting ? gather_address : beat_address;
+    assign launch_buffer = waiting ? gather_buffer : beat_buffer;
+    assign write_hit[0] = launch[i] && !launch_buffer;
+    assign write_hit[1] = launch[i] && launch_buffer;
 
     for (genvar b = 0; b < 2; b++) begin : g_port
       logic port_read;
@@ -345,7 +359,7 @@ module dmap_tone_buffer
 
       always_ff @(posedge clk) begin
         if (write_hit[b]) begin
-          address[b] <= gather_address;
+          address[b] <= launch_address;
         end else if (port_read) begin
           address[b] <= read_address;
         end

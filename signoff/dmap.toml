@@ -50,7 +50,7 @@ reason = "a response of slot k from the south leaves north as slot k + 1, and th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_crossing.commit_req", "u_crossing.commit_ack", "u_crossing.count_req", "u_crossing.count_ack", "u_crossing.sticky", "u_table.table_err", "u_table.table_valid"]
-reason = "four-phase request and acknowledge, and status levels that are sampled by software; each bit has its own synchronizer"
+reason = "four-phase request and acknowledge, and status levels that are sampled by software, each bit through its own synchronizer; of the two verdict bits, a take clears the one that is set and the end of the table check, 18 clk_core cycles later, sets one, so no edge changes both, and the acknowledge rises only after the check has ended, so the verdict crosses ahead of COMMIT_DONE"
 
 # data held by the sender while the handshake is up
 [[crossing]]

@@ -16,7 +16,10 @@ module dmap_tb;
   localparam realtime RESET_LEAD = 0.005;
   localparam realtime FAB_RESET_MID = 1.6;
 
-  localparam int IDLE_COMMIT_FAB_CYCLES = 9;
+  localparam int IDLE_COMMIT_FAB_CYCLES = 16;
+  localparam int SOP_COMMIT_FAB_CYCLES = 8;
+  localparam int DRAIN_MARGIN = 32;
+  localparam int CLOCK_PHASES = 5;
   localparam int CUT_BEATS = 1000;
   localparam int SHORT_CUT_BEATS = 24;
   localparam int PRESENT_DELAY = 30;
@@ -1345,51 +1348,60 @@ module dmap_tb;
 
   // Commit with the block idle and no packet open. The NRU write whose
   // address phase falls in the data phase of the COMMIT write must get ERROR.
-  // An IDLE then places the reads of STATUS so that the last one has its
-  // address phase IDLE_COMMIT_FAB_CYCLES edges after that data phase.
+  // One or two IDLEs then place the reads of STATUS so that the last one has
+  // its address phase IDLE_COMMIT_FAB_CYCLES edges after that data phase.
   task automatic idle_commit(input string what, input logic [4:0] nru);
     int first_done;
+    int idles;
+    int reads;
+    int last;
+    idles = IDLE_COMMIT_FAB_CYCLES % 2 == 1 ? 1 : 2;
+    reads = (IDLE_COMMIT_FAB_CYCLES - idles) / 2;
+    last = 1 + idles + reads;
     op_clear();
     op_push(write_word(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY));
     op_push(write_word(ADDRESS_NRU, 32'(nru ^ 5'h3), RESPONSE_ERROR));
-    op_push(make_transfer(2'b00, 0, 1'b0, ADDRESS_ID, 3'd2, '0, RESPONSE_ANY, '0, '0));
-    for (int read = 0; read < 4; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
+    repeat (idles) op_push(make_transfer(2'b00, 0, 1'b0, ADDRESS_ID, 3'd2, '0, RESPONSE_ANY, '0, '0));
+    for (int read = 0; read < reads; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
     op_push(read_word(ADDRESS_NRU, 32'(nru), 32'h1F));
     ahb_execute();
-    if (op_address_time[6] - op_address_time[0] != 2.5 * (IDLE_COMMIT_FAB_CYCLES + 1))
+    if (op_address_time[last] - op_address_time[0] != 2.5 * (IDLE_COMMIT_FAB_CYCLES + 1))
       fatal($sformatf("%s: last STATUS read placed %0.1f ns after the COMMIT write", what,
-                      op_address_time[6] - op_address_time[0]));
+                      op_address_time[last] - op_address_time[0]));
     first_done = -1;
-    for (int read = 3; read >= 0; read--)
-      if (op_rdata[3 + read][1:0] == 2'b10) first_done = 3 + 2 * read;
-    if (op_rdata[6][1:0] != 2'b10)
+    for (int read = reads - 1; read >= 0; read--)
+      if (op_rdata[2 + idles + read][1:0] == 2'b10) first_done = 2 + idles + 2 * read;
+    if (op_rdata[last][1:0] != 2'b10)
       error($sformatf("%s: STATUS 0x%08h %0d clk_fab cycles after the data phase of the COMMIT write, but the idle core must have taken the table",
-                      what, op_rdata[6], IDLE_COMMIT_FAB_CYCLES));
+                      what, op_rdata[last], IDLE_COMMIT_FAB_CYCLES));
     else
       $display("%s: commit done at the read %0d clk_fab cycles after the data phase of the COMMIT write", what,
                first_done);
   endtask
 
   // The LLR beat at the given time ended the packet and left the block
-  // empty, so the core takes the pending table at once. Allow the commit the
-  // clk_fab cycles of an idle one from that beat.
-  task automatic commit_after_packet(input realtime handshake, input string what);
+  // empty, so the core takes the pending table at once, or the beat with
+  // det_sop at that time was accepted after a take. Allow the commit the
+  // given clk_fab cycles from that edge.
+  task automatic commit_after_packet(input realtime handshake, input int cycles, input string what);
     realtime due;
     int      first_done;
-    due = handshake + IDLE_COMMIT_FAB_CYCLES * 2.5;
+    int      reads;
+    due = handshake + cycles * 2.5;
+    reads = cycles / 2 + 4;
     op_clear();
-    for (int read = 0; read < 8; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
+    for (int read = 0; read < reads; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
     ahb_execute();
-    if (op_address_time[7] < due) fatal($sformatf("%s: the reads of STATUS end too early", what));
+    if (op_address_time[reads - 1] < due) fatal($sformatf("%s: the reads of STATUS end too early", what));
     first_done = -1;
-    for (int read = 7; read >= 0; read--) begin
+    for (int read = reads - 1; read >= 0; read--) begin
       if (op_rdata[read][1:0] == 2'b10) first_done = read;
       if (op_address_time[read] >= due && op_rdata[read][1:0] != 2'b10)
-        error($sformatf("%s: STATUS 0x%08h %0.1f ns after the last LLR beat of the packet, but the core must have taken the table",
+        error($sformatf("%s: STATUS 0x%08h %0.1f ns after the handshake, but the commit must be done",
                         what, op_rdata[read], op_address_time[read] - handshake));
     end
     if (first_done >= 0)
-      $display("%s: commit done at the read %0.1f clk_fab cycles after the last LLR beat", what,
+      $display("%s: commit done at the read %0.1f clk_fab cycles after the handshake", what,
                (op_address_time[first_done] - handshake) / 2.5);
   endtask
 
@@ -1551,9 +1563,66 @@ module dmap_tb;
     check_count(symbols, splits, "count after the modulations");
   endtask
 
-  // One-stream 80 and 160 MHz symbols at two tones a cycle.
+  // Commit a case's table with the block idle, offer its pilots, then send
+  // its packet with a beat on offer in every cycle.
+  task automatic send_full_rate(input int id);
+    write_table(id);
+    commit();
+    poll(ADDRESS_STATUS, (1 << COMMIT_DONE) | (1 << TABLE_VALID), 32'h0000_000F, {"commit of ", case_name[id]});
+    pil_limit = case_pil_end[id];
+    core_wait(8);
+    det_limit = case_det_end[id];
+    finish_case(id, 1'b1);
+    check_status(id);
+  endtask
+
+  // Judge a packet sent at full rate with llr_ready high. Its beats must be
+  // taken on consecutive cycles and every symbol must drain in the cycles of
+  // the first. The first symbol's reads start at once, so it drains within
+  // its read cycles, one a beat, and DRAIN_MARGIN.
+  task automatic check_full_rate(input int id);
+    int beats;
+    int span;
+    int read_cycles;
+    int first_drain;
+    int drain;
+    int low;
+    int high;
+    find_symbols(id);
+    if (case_meta[id][6] != 0)
+      fatal($sformatf("case %s expects %0d split pairs, so it cannot run at full rate", case_name[id], case_meta[id][6]));
+    beats = case_det_end[id] - case_det_start[id];
+    span = det_cycle[case_det_end[id] - 1] - det_cycle[case_det_start[id]] + 1;
+    read_cycles = symbol_det_last[0] - symbol_det_first[0] + 1;
+    first_drain = llr_cycle[symbol_llr_last[0]] - det_cycle[symbol_det_last[0]];
+    low = first_drain;
+    high = first_drain;
+    for (int k = 1; k < symbol_count; k++) begin
+      drain = llr_cycle[symbol_llr_last[k]] - det_cycle[symbol_det_last[k]];
+      if (drain < low) low = drain;
+      if (drain > high) high = drain;
+    end
+    $display("full rate %s: %0d symbols of %0d tones, %0d read cycles, drain %0d cycles first and %0d last, det_ready low in %0d cycles",
+             case_name[id], symbol_count, 2 * read_cycles, read_cycles, first_drain,
+             llr_cycle[symbol_llr_last[symbol_count - 1]] - det_cycle[symbol_det_last[symbol_count - 1]], span - beats);
+    if (span != beats)
+      error($sformatf("full rate %s: %0d beats taken over %0d cycles, so det_ready was low in %0d cycles with a beat on offer",
+                      case_name[id], beats, span, span - beats));
+    if (low != first_drain || high != first_drain)
+      error($sformatf("full rate %s: drain of %0d to %0d cycles in later symbols, but %0d in the first",
+                      case_name[id], low, high, first_drain));
+    if (first_drain > read_cycles + DRAIN_MARGIN)
+      error($sformatf("full rate %s: first symbol drains in %0d cycles, over its %0d read cycles and %0d",
+                      case_name[id], first_drain, read_cycles, DRAIN_MARGIN));
+  endtask
+
+  // One-stream 80 and 160 MHz symbols at two tones a cycle, then one packet
+  // of each single-user shape at full rate.
   task automatic run_su_two_tones();
     string names [2] = '{"su80_1ss", "su160_1ss"};
+    string shapes [14] = '{"ru26_1ss", "ru26_2ss", "ru52_1ss", "ru52_2ss", "ru106_1ss", "ru106_2ss", "ru242_1ss",
+                           "ru242_1ss_b10", "ru242_2ss", "ru484_1ss", "ru484_2ss", "ru996_2ss", "ru2x996_1ss",
+                           "ru2x996_2ss"};
     int    id;
     int    symbols;
     int    beats;
@@ -1581,8 +1650,17 @@ module dmap_tb;
         if (latency > beats + 30)
           error($sformatf("%s symbol %0d: drain latency %0d cycles, over %0d", names[n], k, latency, beats + 30));
       end
+      check_full_rate(id);
     end
-    check_count(symbols, 0, "count after the one-stream symbols");
+
+    // every shape at full rate
+    for (int n = 0; n < 14; n++) begin
+      load(shapes[n], id);
+      send_full_rate(id);
+      symbols = symbols + int'(case_meta[id][5]);
+      check_full_rate(id);
+    end
+    check_count(symbols, 0, "count after the single-user symbols");
   endtask
 
   // Drain latency of each symbol of a case with several RUs, measured as in
@@ -1628,7 +1706,8 @@ module dmap_tb;
 
   // Several RUs with bank conflicts and shared tone ranges.
   task automatic run_multiru();
-    string names [6] = '{"multiru", "table16", "shared996", "shared4x242", "shared2x996", "shared4x996"};
+    string names [9] = '{"multiru", "table16", "shared996", "shared4x242", "shared2x996", "shared4x996",
+                         "spill", "table16_nsd102", "table16_nsd2"};
     int    id;
     int    symbols;
     int    splits;
@@ -1642,10 +1721,14 @@ module dmap_tb;
     measured_splits = 0;
     split_field = '0;
     latency = 0;
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 9; n++) begin
       load(names[n], id);
-      play_case(id);
+
+      // The last three have no shared range and run at full rate.
+      if (n < 6) play_case(id);
+      else send_full_rate(id);
       measure_multiru(id, symbols, split_field, case_latency, case_splits);
+      if (n >= 6) check_full_rate(id);
       symbols = symbols + int'(case_meta[id][5]);
       splits = splits + int'(case_meta[id][6]);
       measured_splits = measured_splits + case_splits;
@@ -1749,6 +1832,22 @@ module dmap_tb;
     int first;
     load("seq_tone", id);
     play_case(id);
+
+    // End a symbol early inside a word of bank 3 while llr_ready is low, so
+    // that its buffer still holds the first symbol, unread. The tones that
+    // came before det_eos must still be stored and read back.
+    load("eos_held", id);
+    ready_mode = READY_LOW;
+    configure(id);
+    open_case(id);
+    wait_det(case_det_end[id], case_limit(id), "eos_held under llr_ready low");
+    core_wait(64);
+    if (llr_accepted + llr_offset != case_llr_start[id]) error("eos_held: an LLR beat taken while llr_ready was low");
+    $display("eos_held: every beat taken with llr_ready low, releasing it at %0t", $realtime);
+    ready_mode = READY_HIGH;
+    finish_case(id, 1'b1);
+    check_status(id);
+
     load("seq_stream", id);
     isolate(id);
     play_case(id);
@@ -2253,6 +2352,149 @@ module dmap_tb;
     check_status(id);
   endtask
 
+  // Place a clk_fab edge in one of CLOCK_PHASES bins of the clk_core period.
+  // clk_fab is 14/5 clk_core periods, so its edges meet only five phases.
+  function automatic int fab_phase(input realtime edge_time);
+    real phase;
+    phase = edge_time - period_ns / 2.0;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    return int'($floor(phase * CLOCK_PHASES / period_ns)) % CLOCK_PHASES;
+  endfunction
+
+  // Wait for the clk_fab edge from which a list of transfers that starts with
+  // a read puts its second transfer at the given phase. The engine drives the
+  // read after the next edge, and the read takes two cycles.
+  task automatic align_fab_phase(input int phase);
+    realtime edge_time;
+    for (int cycle = 0; cycle < CLOCK_PHASES; cycle++) begin
+      fab_wait(1);
+      edge_time = $realtime - FAB_SKEW - 0.1;
+      if (fab_phase(edge_time + 4 * 2.5) == phase) return;
+    end
+  endtask
+
+  // Assert both resets together and hold them for four clk_fab cycles, the
+  // shortest reset that the power-up sequence allows.
+  task automatic both_resets();
+    core_reset_assert();
+    fab_reset_hold();
+    repeat (4) @(posedge clk_fab);
+    #(FAB_SKEW);
+    rst_fab_n = 1'b1;
+    core_reset_release();
+    core_wait(4);
+  endtask
+
+  // Report each rule once a commit.
+  task automatic commit_rule(inout logic [6:0] failed, input int rule, input string message);
+    if (failed[rule]) return;
+    failed[rule] = 1'b1;
+    error(message);
+  endtask
+
+  // Commit with the block idle and read STATUS back to back from the data
+  // phase of the COMMIT write on. Before COMMIT_DONE the verdict bits may
+  // show the previous table's verdict, then 0 while the table is checked,
+  // then the new one, but never go back.
+  task automatic watch_commit(input string what, input int phase, input bit valid, output int measured);
+    logic [1:0]  expected;
+    logic [1:0]  previous;
+    logic [1:0]  verdict;
+    logic [31:0] value;
+    logic [6:0]  failed;
+    int          reads;
+    int          offset;
+    int          stage;
+    int          first_done;
+    string       trace;
+    string       where;
+    expected = valid ? 2'b01 : 2'b10;
+    reads = (IDLE_COMMIT_FAB_CYCLES + 12) / 2 + 1;
+    align_fab_phase(phase);
+    op_clear();
+    op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0000_0001));
+    op_push(write_word(ADDRESS_CTRL, 32'h1, RESPONSE_OKAY));
+    for (int read = 0; read < reads; read++) op_push(read_word(ADDRESS_STATUS, 32'h0, 32'h0));
+    ahb_execute();
+    measured = fab_phase(op_address_time[1]);
+    previous = op_rdata[0][TABLE_ERR:TABLE_VALID];
+
+    // judge each read
+    stage = 0;
+    first_done = -1;
+    failed = '0;
+    trace = "";
+    for (int read = 0; read < reads; read++) begin
+      value = op_rdata[2 + read];
+      verdict = value[TABLE_ERR:TABLE_VALID];
+      offset = int'((op_address_time[2 + read] - op_address_time[1]) / 2.5) - 1;
+      trace = {trace, $sformatf(" %0d:%03h", offset, value[11:0])};
+      where = $sformatf("commit status, %s, phase %0d: STATUS 0x%03h %0d clk_fab cycles after the data phase of the COMMIT write",
+                        what, measured, value[11:0], offset);
+      if (value[COMMIT_DONE:COMMIT_PENDING] == 2'b00)
+        commit_rule(failed, 0, {where, ", with neither COMMIT_PENDING nor COMMIT_DONE"});
+      if (verdict == 2'b11) commit_rule(failed, 1, {where, ", with TABLE_VALID and TABLE_ERR both set"});
+      if (offset >= IDLE_COMMIT_FAB_CYCLES && value[COMMIT_DONE:COMMIT_PENDING] != 2'b10)
+        commit_rule(failed, 2, $sformatf("%s, but an idle commit is done within %0d", where, IDLE_COMMIT_FAB_CYCLES));
+
+      // the verdict in order: previous, cleared, new, and the new one once done
+      if (first_done < 0 && value[COMMIT_DONE]) begin
+        first_done = offset;
+        if (verdict != expected)
+          commit_rule(failed, 3, {where, ", the first read with COMMIT_DONE, without the verdict of the ",
+                                  valid ? "valid" : "invalid", " table taken"});
+      end else if (first_done >= 0) begin
+        if (!value[COMMIT_DONE] || verdict != expected)
+          commit_rule(failed, 4, {where, ", changed after the commit was done"});
+      end else if (verdict == 2'b00) begin
+        if (stage == 2) commit_rule(failed, 5, {where, ", with the verdict cleared after the new one showed"});
+        if (stage == 0) stage = 1;
+      end else if (verdict == expected && (stage > 0 || previous != expected)) begin
+        stage = 2;
+      end else if (verdict == previous) begin
+        if (stage > 0) commit_rule(failed, 6, {where, ", with the previous table's verdict after the take"});
+      end else if (verdict != 2'b11) begin
+        commit_rule(failed, 6, {where, ", with the verdict of neither table"});
+      end
+    end
+    $display("commit status, %s, phase %0d: done at %0d, STATUS 0x%03h before and by clk_fab cycles after the data phase:%s",
+             what, measured, first_done, op_rdata[0][11:0], trace);
+  endtask
+
+  // Commit status as a driver polls it after the power-up resets: an invalid
+  // table, a valid one after it, the same valid one again, and an invalid one
+  // after that, each COMMIT write placed on every phase of the clocks.
+  task automatic commit_status_phases();
+    string kinds [4] = '{"invalid table after both resets", "valid table after an invalid one",
+                         "valid table after a valid one", "invalid table after a valid one"};
+    bit    covered [4][CLOCK_PHASES];
+    int    measured;
+    int    phases;
+    for (int kind = 0; kind < 4; kind++)
+      for (int phase = 0; phase < CLOCK_PHASES; phase++) covered[kind][phase] = 1'b0;
+    for (int phase = 0; phase < CLOCK_PHASES; phase++) begin
+      both_resets();
+      op_clear();
+      op_push(write_word(ADDRESS_NRU, 32'd1, RESPONSE_OKAY));
+      op_push(write_word(ADDRESS_TABLE, ru_config(48, 3, 0, 0, 0, 5), RESPONSE_OKAY));
+      ahb_execute();
+      for (int kind = 0; kind < 4; kind++) begin
+        if (kind == 1) ahb_write(ADDRESS_TABLE, ru_config(48, 3, 0, 0, 0, 4), RESPONSE_OKAY);
+        if (kind == 3) ahb_write(ADDRESS_TABLE, ru_config(48, 3, 0, 0, 0, 5), RESPONSE_OKAY);
+        watch_commit(kinds[kind], phase, kind == 1 || kind == 2, measured);
+        covered[kind][measured] = 1'b1;
+      end
+    end
+
+    // each kind must have met four phases or more
+    for (int kind = 0; kind < 4; kind++) begin
+      phases = 0;
+      for (int phase = 0; phase < CLOCK_PHASES; phase++) phases = phases + int'(covered[kind][phase]);
+      $display("commit status, %s: %0d of %0d clock phases", kinds[kind], phases, CLOCK_PHASES);
+      if (phases < 4) error($sformatf("commit status, %s: COMMIT writes met only %0d clock phases", kinds[kind], phases));
+    end
+  endtask
+
   // A commit raised while the previous packet drains under backpressure.
   task automatic run_commit();
     int          first;
@@ -2294,6 +2536,9 @@ module dmap_tb;
     $display("commit held for %0d LLR beats of mod_b10", case_llr_end[first] - llr_accepted - llr_offset);
 
     ready_mode = READY_HIGH;
+    wait_det(case_det_start[second] + 1, case_limit(first), "packet start of mod_b2 after the drain");
+    commit_after_packet($realtime - CORE_SKEW - 0.05, SOP_COMMIT_FAB_CYCLES,
+                        "packet start: mod_b2 taken at its det_sop beat");
     wait_llr(case_llr_end[first], case_limit(first), "mod_b10");
     finish_case(second, 1'b1);
     if (det_cycle[case_det_start[second]] <= llr_cycle[case_llr_end[first] - 1])
@@ -2390,11 +2635,14 @@ module dmap_tb;
     det_limit = case_det_end[id];
     pil_limit = case_pil_end[id];
     wait_llr(case_llr_end[id], case_limit(id), "small after its commit waited");
-    commit_after_packet($realtime - CORE_SKEW - 0.05, "open packet: mod_b12 after the last codeword of small");
+    commit_after_packet($realtime - CORE_SKEW - 0.05, IDLE_COMMIT_FAB_CYCLES,
+                        "open packet: mod_b12 after the last codeword of small");
     finish_case(id, 1'b1);
     restart_streams(last, 1'b1);
     finish_case(last, 1'b1);
     check_status(last);
+
+    commit_status_phases();
   endtask
 
   task automatic write_sixteen_entries();

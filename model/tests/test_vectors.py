@@ -15,7 +15,8 @@ import vectors as vx  # noqa: E402
 CASES = ["workload", "mod_b1", "mod_b2", "mod_b4", "mod_b6", "mod_b8", "mod_b10", "mod_b12",
          "su80_1ss", "su160_1ss", "multiru", "pilot_twice", "pilot_missing", "seq_tone",
          "seq_stream", "small", "overdrive", "table16", "shared996", "shared4x242", "shared2x996",
-         "shared4x996"]
+         "shared4x996", "table16_nsd102", "table16_nsd2", "spill", "eos_held"]
+CASES += [name for name in gc.BUILDERS if name.startswith("ru")]
 FILES = ["config", "det", "pil", "llr", "meta"]
 
 
@@ -101,11 +102,11 @@ class CaseFilesTest(unittest.TestCase):
                     self.assertNotEqual(word >> (6 * n) & 0x3F, 0x20, name)
 
     def test_expected_outcomes(self):
-        status = {"pilot_twice": 2, "pilot_missing": 1, "seq_tone": 4, "seq_stream": 8}
+        status = {"pilot_twice": 2, "pilot_missing": 1, "seq_tone": 4, "seq_stream": 8, "eos_held": 4}
         for name in CASES:
             meta = load(self.root / name)["meta"]
             self.assertEqual(meta[4], status.get(name, 0), name)
-            if name in ("su80_1ss", "su160_1ss", "workload"):
+            if name.startswith(("su", "ru", "table16_")) or name in ("workload", "spill", "eos_held"):
                 self.assertEqual(meta[6], 0, name)
         self.assertGreater(load(self.root / "multiru")["meta"][6], 0)
         workload = load(self.root / "workload")

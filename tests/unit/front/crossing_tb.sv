@@ -13,6 +13,7 @@ module crossing_tb;
   logic [5:0]  fab_status;
   logic [31:0] fab_count;
   logic        take = 1'b0;
+  logic        table_busy = 1'b0;
   logic        commit_request;
   logic        table_valid = 1'b0;
   logic        table_err = 1'b0;
@@ -43,6 +44,7 @@ module crossing_tb;
     .fab_status          (fab_status),
     .fab_count           (fab_count),
     .take                (take),
+    .table_busy          (table_busy),
     .commit_request      (commit_request),
     .table_valid         (table_valid),
     .table_err           (table_err),
@@ -78,7 +80,9 @@ module crossing_tb;
     commit_write = 1'b0;
   endtask
 
-  // take once the request is seen, as the input unit does
+  int check_cycles = 20;
+
+  // take once the request is seen, as the input unit does, and hold the check busy
   task automatic take_table();
     int waited;
     waited = 0;
@@ -91,8 +95,24 @@ module crossing_tb;
     take = 1'b1;
     @(negedge clk_core);
     take = 1'b0;
+    table_busy = 1'b1;
     check(!commit_request, "request drops after take");
+    for (int k = 0; k < check_cycles; k++) begin
+      @(negedge clk_core);
+      check(!commit_request, "no request while the check runs");
+      check(!commit_done, "no done while the check runs");
+    end
+    table_busy = 1'b0;
   endtask
+
+  // every fab cycle from a COMMIT write on shows the commit pending or done
+  bit watch_commit = 1'b0;
+
+  always @(negedge clk_fab) begin
+    if (watch_commit) begin
+      check(commit_pending || commit_done, "commit neither pending nor done");
+    end
+  end
 
   task automatic pulse_core(input int symbols, input int splits);
     for (int k = 0; k < symbols || k < splits; k++) begin
@@ -118,8 +138,9 @@ module crossing_tb;
     $display("crossing_tb: plain commit");
     raise_commit();
     check(commit_pending, "pending after COMMIT");
+    watch_commit = 1'b1;
     take_table();
-    fab_cycles(8);
+    fab_cycles(10);
     check(!commit_pending && commit_done, "commit completes");
     raise_commit();
     check(commit_pending && !commit_done, "new COMMIT clears done");
@@ -129,6 +150,7 @@ module crossing_tb;
     check(!commit_request, "a second COMMIT while pending is ignored");
     fab_cycles(8);
     check(!commit_pending && commit_done, "second commit completes");
+    watch_commit = 1'b0;
     core_cycles(40);
     check(!commit_request, "no request left over");
 
@@ -144,7 +166,7 @@ module crossing_tb;
     rst_fab_n = 1'b1;
     check(commit_pending && !commit_done, "request kept through fab reset");
     take_table();
-    fab_cycles(8);
+    fab_cycles(10);
     check(!commit_pending && commit_done, "commit completes after fab reset");
 
     $display("crossing_tb: fab reset while the acknowledge is up");
@@ -166,7 +188,7 @@ module crossing_tb;
     rst_core_n = 1'b1;
     check(commit_pending, "request kept through core reset");
     take_table();
-    fab_cycles(8);
+    fab_cycles(10);
     check(!commit_pending && commit_done, "commit completes after core reset");
 
     $display("crossing_tb: both resets during a pending commit");

@@ -13,7 +13,8 @@ RUN := $(BUILD)/readout/Vreadout_tb
 
 # case, llr_ready pattern, write gaps, reset cycle
 RUNS := su80_1ss,0,0,0 su320_2ss,0,0,0 su320_2ss,1,1,0 su320_2ss,0,0,5000 boundaries,0,0,0 \
-	boundaries,2,1,0 multi,0,0,0 multi,1,1,0 multi,2,0,2500 tiny,0,0,0 tiny,1,1,0
+	boundaries,2,1,0 multi,0,0,0 multi,1,1,0 multi,2,0,2500 tiny,0,0,0 tiny,1,1,0 \
+	skid,0,0,0 skid,1,1,0 skid,2,1,250 skid_pair,0,0,0 skid_pair,1,0,0
 
 .PHONY: all lint llr llr-all readout
 

@@ -200,6 +200,21 @@ CASES = {
     "tiny": (lambda: [entry(24, 1, 0, 1, codewords={"ncw": 3, "cwlen": 30, "shrt": 1, "punc": 1, "rep": 2}),
                       entry(24, 1, 0, 1, codewords={"ncw": 4, "cwlen": 25}),
                       entry(24, 1, 0, 2, codewords={"ncw": 5, "cwlen": 40, "rep": 3})], [4, 3]),
+    # entries that spill past a beat (BITS 10 and 8), each followed by entries that
+    # close a beat in their first slot: one-slot entries in a row, then BITS 12
+    "skid": (lambda: [entry(22, 11, 0, 10, symbols=5),
+                      entry(2, 1, 0, 4, codewords={"ncw": 2, "cwlen": 25, "punc": 1}),
+                      entry(2, 1, 0, 12, codewords={"ncw": 3, "cwlen": 30, "shrt": 1, "rep": 1}),
+                      entry(2, 1, 0, 1, codewords={"ncw": 1, "cwlen": 24}),
+                      entry(10, 5, 0, 12, symbols=5),
+                      entry(16, 4, 0, 8, symbols=5),
+                      entry(2, 1, 0, 12, codewords={"ncw": 4, "cwlen": 29}),
+                      entry(6, 3, 0, 12, symbols=5),
+                      entry(22, 11, 0, 10, two_stream=True, symbols=5),
+                      entry(2, 1, 0, 6, codewords={"ncw": 2, "cwlen": 27, "rep": 2})], [3, 2]),
+    # a spilling entry and a one-slot entry, symbol after symbol
+    "skid_pair": (lambda: [entry(22, 11, 0, 10, symbols=6),
+                           entry(2, 1, 0, 12, codewords={"ncw": 4, "cwlen": 35, "punc": 2})], [6]),
 }
 
 
