@@ -114,7 +114,7 @@ directed test, which was run on the design as it stood before any change.
      - The asynchronous reset pin gates ``det_ready``, ``pil_ready`` and ``llr_valid`` directly, so they can fall inside a neighbour's setup and hold window
      - held; fixed
      - See R1. Assertion is synchronized too, and the ports close one clk_core edge before the logic enters reset.
-     - Bench, every run: the three outputs change only at clk_core edges. ``core_reset`` drops the pin 5 ps before an edge.
+     - Bench, every run: the three outputs change only at clk_core edges, except that ``det_ready`` follows ``det_sop`` within the cycle. ``core_reset`` drops the pin 5 ps before an edge.
    * - S4
      - A packet cut off in mid-symbol leaves an incomplete symbol that never drains. The plan blocks the next packet start on it, and the design before the fix took the new packet's beats into the cut symbol instead
      - held; fixed

@@ -291,6 +291,10 @@ constraint files in the last column carry them into the timing.
                    clock     period         period
    ==============  ========  =============  ==========  ============  =====================
 
+``det_ready`` follows ``det_sop`` within the cycle through one multiplexer, so the two
+detector budgets together time the path from ``det_sop`` to ``det_ready``. The detector
+must not form ``det_sop`` from ``det_ready``.
+
 In mode ``shift`` every port has 40% of the 10 ns period each way. Each pass-through
 takes at most 250 ps pin to pin at the slow corner, a requirement that
 ``scripts/check_passthrough.tcl`` measures (``doc/checks.rst``).
@@ -431,10 +435,10 @@ pins.
                    released through a        hold                         the output FIFO. The active table
                    two-stage synchronizer                                 is marked invalid, and the core's
                    to clk_core                                            sticky errors and counters clear.
-   ``rst_fab_n``   asserted and released     clk_fab input at 1.1 ns      the status copy, the counters and
-                   synchronously to clk_fab                               the bus state. The RU table, NRU
-                                                                          and a raised commit request are
-                                                                          kept.
+   ``rst_fab_n``   asserted and released     clk_fab input at 1.1 ns      COUNT, COMMIT_DONE and the bus
+                   synchronously to clk_fab                               state. The RU table, NRU, a raised
+                                                                          commit request and the core's
+                                                                          status bits are kept.
    ==============  ========================  ===========================  =================================
 
 A reset of one domain alone leaves the registers of the other domain as they are. The
@@ -448,10 +452,10 @@ Hold ``rst_core_n`` low for at least three clk_core cycles with clk_core running
 because the ports close and the logic enters reset only at clk_core edges. After the pin
 falls, a transfer can still be taken at the first and second edges and is dropped with
 the rest of the block's contents. ``det_ready``, ``pil_ready`` and ``llr_valid`` are low
-from the second edge, and the logic is in reset from the third. After the pin rises, no
-transfer is taken at the first two edges. From the third edge ``pil_ready`` is high,
-``det_ready`` is high except on a beat with ``det_sop`` before a table is taken, and
-``llr_valid`` stays low until there is data.
+from the second edge, and the logic is in reset from the third. After the pin rises, the
+logic leaves reset at the second edge, and the first transfer can be taken at the third.
+From the second edge on ``pil_ready`` is high, ``det_ready`` is high except on a beat with
+``det_sop`` before a table is taken, and ``llr_valid`` stays low until there is data.
 
 Fab reset
 ^^^^^^^^^
@@ -489,7 +493,7 @@ Power-up
 #. Write 1 to ``CTRL.COMMIT``.
 #. Read ``STATUS`` until ``COMMIT_PENDING`` is clear and ``COMMIT_DONE`` set, then check
    that ``TABLE_VALID`` is set and ``TABLE_ERR`` clear. With the block idle and out of
-   core reset the commit completes at most nine clk_fab cycles after the data phase of
+   core reset the commit completes at most 16 clk_fab cycles after the data phase of
    the COMMIT write.
 #. Start the pilot tracker and the detector. The first pilot entry of a packet carries
    ``pil_first``, and the packet's first beat carries ``det_sop``.

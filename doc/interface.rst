@@ -2,7 +2,8 @@ Montargis-DMAP interface
 ========================
 
 This is what you see at the block's ports and registers. Every port is sampled or
-driven on the rising edge of its clock. Widths are for two tone lanes; lane ``n`` of a
+driven on the rising edge of its clock, except that ``det_ready`` also follows
+``det_sop`` within the cycle. Widths are for two tone lanes; lane ``n`` of a
 lane bus is bits ``[W*n+W-1 : W*n]``.
 
 Ports
@@ -39,7 +40,9 @@ carry a tone.
    Port             Dir  Width  Description
    ===============  ===  =====  ===================================================
    det_valid        in   1      Beat valid
-   det_ready        out  1      Beat accepted; low in core reset
+   det_ready        out  1      Beat accepted; low in core reset. Follows ``det_sop``
+                                within the cycle and is otherwise driven from clk_core
+                                flops
    det_i            in   24     I per lane, 12-bit two's complement
    det_q            in   24     Q per lane
    det_weight       in   16     SINR weight per lane, 8-bit unsigned
@@ -70,8 +73,11 @@ LDPC decoders (east edge, clk_core)
 
 A beat moves when ``llr_valid`` and ``llr_ready`` are both high. Every output comes from
 a register, and ``llr_valid`` passes one gate with the core reset synchronizer's second
-stage. While ``llr_valid`` is low the other outputs hold the last beat, and after a core
-reset or a dropped symbol they are 0 (``llr_data`` aside).
+stage. While ``llr_valid`` is low the other outputs hold the last beat. They are 0
+(``llr_data`` aside) after a core reset, and after a dropped symbol from the second
+clk_core edge after the drop (Montargis-DMAP specification, Symbols cut off by a packet
+start). That is at the latest the edge after the one that accepts the beat with
+``det_sop``.
 
 .. table::
 
@@ -153,6 +159,7 @@ A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and
                                            ``ahb_hrdata``
    Error                      1            ``ahb_hresp`` high with ``ahb_hreadyout`` low, then
                                            high with ``ahb_hreadyout`` high; no register changes
+                                           and ``ahb_hrdata`` is 0 in both cycles
    =========================  ===========  ===================================================
 
 A transfer gets ERROR when ``ahb_hsize`` is not 2, or when it writes ``NRU`` or the RU
@@ -173,7 +180,9 @@ Registers
    0x008           NRU     RW    Bits 4:0, number of RU entries (1 to 16); no reset
    0x00C           STATUS  RO    See below
    0x010           COUNT   RO    Bits 15:0 symbols drained, bits 31:16 split read pairs,
-                                 each wrapping; copied from the core by handshake
+                                 each wrapping; copied from the core by handshake. Reads 0
+                                 after a fab reset until the next copy (Montargis-DMAP
+                                 specification, Resets)
    0x100 + 16e     RU_CFG  RW    Entry e (0 to 15): see below; no reset
    0x104 + 16e     RU_CW   RW    Bits 15:0 NCW, bits 27:16 CWLEN
    0x108 + 16e     RU_ADJ  RW    Bits 15:0 SHRT, bits 31:16 PUNC
@@ -202,9 +211,13 @@ that a register does not define read 0.
    Bit   Name            Description
    ====  ==============  =============================================================
    0     COMMIT_PENDING  A commit request or its acknowledge is up
-   1     COMMIT_DONE     A commit completed since the last COMMIT write or fab reset
-   2     TABLE_VALID     The core holds a valid table
-   3     TABLE_ERR       The last table taken was invalid
+   1     COMMIT_DONE     A commit completed since the last fab reset or the last write
+                         of 1 to COMMIT that raised a request. A write of 0, or of 1
+                         while a commit is pending, leaves it.
+   2     TABLE_VALID     The core holds a valid table. Reads 0 from the take of a table
+                         until its check ends
+   3     TABLE_ERR       The last table taken was invalid. Reads 0 from the take of a
+                         table until its check ends
    8     PILOT_MISSING   Sticky: a symbol found the next packet's first pilot
    9     PILOT_EXTRA     Sticky: a pilot was discarded at a packet start
    10    TONE_ERR        Sticky: tone order or count error, or a cut-off symbol
@@ -213,6 +226,8 @@ that a register does not define read 0.
 
 Bits 2, 3 and 8 to 11 live in the core and reach STATUS through two-stage
 synchronizers, so a change shows within three clk_fab cycles plus two clk_core cycles.
+For a sticky error these cycles count from the clk_core edge that accepts the beat
+causing it, or for PILOT_EXTRA from the edge that discards the pilot.
 The sticky bits are cleared when the core takes a table and by a core reset.
 
 Outcomes where requests meet
@@ -231,15 +246,17 @@ commit, and Resets).
    pending                                    includes a write in the data phase of the COMMIT write.
    COMMIT write while a commit is pending     Ignored, OKAY.
    Commit raised with no packet open and      The core takes the table at once. ``COMMIT_DONE`` is set and
-   the block empty                            ``COMMIT_PENDING`` clear at most nine clk_fab cycles after
+   the block empty                            ``COMMIT_PENDING`` clear at most 16 clk_fab cycles after
                                               the data phase of the COMMIT write, and you can write and
                                               commit another table.
    Commit raised while a packet is open       Pending until the packet's last codeword has been sent and
                                               the block is empty, or until the next beat with det_sop.
    Commit raised and a beat with det_sop      The core takes the table on that beat once the previous packet
-                                              has drained. ``det_ready`` is low on the beat until then. A
-                                              commit raised after the beat was accepted waits for that
-                                              packet to end or for the next packet start.
+                                              has drained. ``det_ready`` is low on the beat until then, and
+                                              the commit completes at most eight clk_fab cycles after the
+                                              clk_core edge that accepts the beat. A commit raised after the
+                                              beat was accepted waits for that packet to end or for the next
+                                              packet start.
    Beats without det_sop after a core         Taken and dropped with no error until a beat with det_sop.
    reset, a take or a dropped symbol
    Beat with det_sop while a symbol is        ``det_ready`` is low on the beat until the symbols before have
@@ -261,15 +278,15 @@ commit, and Resets).
                                               response is idle from the first clk_fab edge of the reset
                                               (Montargis-DMAP specification, Resets).
    First cycle after rst_fab_n rises          A transfer is taken like any other.
-   First cycles after rst_core_n rises        No transfer is taken at the first two clk_core edges, and the
-                                              logic leaves reset at the second. From the third edge
-                                              ``pil_ready`` is high, ``det_ready`` is high except on a beat
-                                              with det_sop before a table is taken, and ``llr_valid`` stays
-                                              low until data.
+   First cycles after rst_core_n rises        The logic leaves reset at the second clk_core edge after the
+                                              pin rises, and the first transfer can be taken at the third.
+                                              From the second edge on ``pil_ready`` is high, ``det_ready``
+                                              is high except on a beat with det_sop before a table is
+                                              taken, and ``llr_valid`` stays low until data.
    rst_fab_n during a pending commit          The request and the table are kept. The commit completes and
                                               sets COMMIT_DONE.
    rst_core_n during a pending commit         The request stays up, and the core takes the table as soon as
-                                              it leaves reset. If the core took the table just before the
+                                              it leaves reset. If the table check had ended just before the
                                               reset and the acknowledge had already crossed, the commit
                                               completes with TABLE_VALID clear, and you commit it again.
    Both resets together                       Everything returns to reset and no commit is pending. Hold

@@ -133,10 +133,15 @@ Read side
 ---------
 
 The sequencer walks the entries of the active table for the buffer being drained, and
-for each entry its groups in codeword order. It reads the table row of the entry that
-comes next a cycle before it derives that entry's tone map steps, by an index that runs
-one entry ahead, so the read and the arithmetic fall in separate cycles and no cycle is
-lost between entries. It issues at most two tone reads a cycle, each a word address and
+for each entry its groups in codeword order. It prepares the next two entries in a ring
+of two configuration slots, one entry a cycle in table order across symbols, and reads
+each table row a cycle before it derives that entry's tone map steps, so the read and
+the arithmetic fall in separate cycles. Each load starts the preparation of the entry
+after the next, so an entry of one read pair can follow another and no cycle is lost
+between entries or symbols. A window of four single-tone groups issues in two cycles
+because the first half of the next window loads while the last item of the previous one
+issues, and a group pair or a window of two that meets that last item is queued behind
+it for the same reason. It issues at most two tone reads a cycle, each a word address and
 a place in the word, with a tag that the deparser needs: entry, frame place, frame size,
 last tone of the entry in the symbol, first symbol of packet. A group pair whose two
 words lie in one bank is held in the word stage and issued over two cycles. The bank

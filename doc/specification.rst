@@ -271,8 +271,9 @@ beat of a packet and ``det_eos`` the last beat of each symbol.
 A beat without ``det_sop`` belongs to the packet that the last ``det_sop`` started. No
 packet is started after a core reset, after a take of a table (see Configuration and
 commit) or after a dropped symbol (below). Beats without ``det_sop`` are then taken and
-dropped, with no error, until a beat with ``det_sop`` arrives. The codeword counts and
-``llr_first`` therefore always start at a beat with ``det_sop``.
+dropped, with no error, until a beat with ``det_sop`` arrives. They take no pilot entry,
+and the pilot FIFO may be empty. The codeword counts and ``llr_first`` therefore always
+start at a beat with ``det_sop``.
 
 The input unit counts the tones, so the tone's place in the buffer never depends on
 ``det_tone``. It checks that ``det_stream`` equals the expected stream position and that
@@ -300,6 +301,9 @@ the slope and ``pil_first``, which the tracker sets on the first pilot of a pack
   stalls the detector.
 - On a beat with ``det_sop``, entries without ``pil_first`` are discarded, each setting
   PILOT_EXTRA, until an entry with ``pil_first`` is at the head. That entry is used.
+  Entries are discarded only while no commit is pending and a valid table is held, so on
+  a beat that waits for a take they are discarded after it, and the take does not clear
+  PILOT_EXTRA.
 - On the first beat of a later symbol of the packet, an entry with ``pil_first`` at the
   head belongs to the next packet. The symbol is derotated with the previous symbol's
   pilot and PILOT_MISSING is set. The entry stays. Otherwise the head is used.
@@ -323,12 +327,13 @@ does the following:
    had arrived and only ``det_eos`` was missing, the symbol was complete and has been
    drained as usual, so nothing is lost.
 #. From the next cycle the beat is a packet start under the usual rules. It waits for a
-   valid table and for a pending commit to be taken, and pilot entries without
+   valid table and for a pending commit to be taken, and then pilot entries without
    ``pil_first`` are discarded, each setting PILOT_EXTRA.
 
 The pilot entry that the cut symbol took is not returned to the FIFO. The drop ends the
 cut packet, so a pending commit is taken right after it, before the beat with ``det_sop``
-is accepted. TONE_ERR is set when that beat is accepted, so the take does not clear it.
+is accepted. TONE_ERR is set when that beat is accepted and PILOT_EXTRA after the take,
+so the take clears neither.
 
 With a valid table, no commit pending, an entry with ``pil_first`` at the head of the pilot
 FIFO and a write credit, the beat is accepted at the latest of these clk_core edges:
@@ -363,12 +368,19 @@ symbol. The core takes a pending table in one of two ways:
 
 A commit that you make while the block is idle between packets therefore completes at
 once, and you can then write and commit another table. With the block idle,
-``COMMIT_PENDING`` is clear and ``COMMIT_DONE`` set at most nine clk_fab cycles after the
+``COMMIT_PENDING`` is clear and ``COMMIT_DONE`` set at most 16 clk_fab cycles after the
 data phase of the COMMIT write. A commit made while a packet is open stays pending until
 the packet has ended and the block is empty, or until the next beat with ``det_sop``.
-When it waited for the packet's end, it completes at most nine clk_fab cycles after the
-packet's last LLR beat leaves the port. If
+When it waited for the packet's end, it completes at most 16 clk_fab cycles after the
+packet's last LLR beat leaves the port. When it is taken at a beat with ``det_sop``, it
+completes at most eight clk_fab cycles after the clk_core edge that accepts that beat. If
 no commit is pending, a packet uses the active table.
+
+The acknowledge of a commit rises only when the table check has ended, so the first read
+of STATUS that shows ``COMMIT_DONE`` also shows the taken table's ``TABLE_VALID`` and
+``TABLE_ERR``, and ``COMMIT_PENDING`` stays set until ``COMMIT_DONE`` is. The take clears
+both verdict bits, and the end of the check, 18 clk_core cycles later, sets one of them,
+so no read shows both set.
 
 A take ends the packet, so symbols without ``det_sop`` that arrive after it are dropped
 (see Packets, symbols and pilots). The codeword count of every entry therefore restarts
@@ -398,27 +410,29 @@ Each clock domain has its own active-low reset. A reset of one domain alone does
                     the active table invalid and clears sticky errors and counters.     shows the core's cleared errors
                     Closes ``det_ready``, ``pil_ready`` and ``llr_valid`` one           once they have crossed.
                     clk_core edge before the logic enters reset.
-   ``rst_fab_n``    Nothing                                                             Clears the status copy, the
-                                                                                        counters and the bus state. Keeps
-                                                                                        the RU table, NRU and a raised
-                                                                                        commit request.
+   ``rst_fab_n``    Nothing                                                             Clears COUNT, COMMIT_DONE and the
+                                                                                        bus state. Keeps the RU table,
+                                                                                        NRU, a raised commit request and
+                                                                                        the core's status bits.
    ===============  ==================================================================  =================================
 
 ``rst_core_n`` is synchronized to clk_core on assertion as well as on release. The pin
 drives only the first stage of a two-stage synchronizer, which a third stage follows,
 and the fab side's own view of it (below). The second stage closes ``det_ready``,
-``pil_ready`` and ``llr_valid`` through a gate fed only from flops, so in mode func these change only
-at clk_core edges. The logic is in reset while the second and third stages are both low.
-Counting clk_core edges from the first one after the pin changes:
+``pil_ready`` and ``llr_valid``. ``pil_ready`` and ``llr_valid`` pass a gate fed only from
+flops, so in mode func they change only at clk_core edges. ``det_ready`` follows
+``det_sop`` within the cycle, and is otherwise driven from clk_core flops. The logic is
+in reset while the second and third stages are both low. Counting clk_core edges from
+the first one after the pin changes:
 
 - After the pin falls, a transfer can still be taken at the first and second edges.
   ``det_ready``, ``pil_ready`` and ``llr_valid`` are low from the second edge on, and the
   logic enters reset at the third. Transfers taken at the first two edges are dropped
   with the rest of the block's contents.
-- After the pin rises, no transfer is taken at the first two edges, and the logic leaves
-  reset at the second. From the third edge ``pil_ready`` is high, ``det_ready`` is high
-  except on a beat with ``det_sop`` before a table is taken, and ``llr_valid`` stays low
-  until there is data.
+- After the pin rises, the logic leaves reset at the second edge, and the first transfer
+  can be taken at the third. From the second edge on ``pil_ready`` is high, ``det_ready``
+  is high except on a beat with ``det_sop`` before a table is taken, and ``llr_valid``
+  stays low until there is data.
 
 Hold ``rst_core_n`` low for at least three clk_core cycles. A shorter pulse may close the
 ports for a cycle or two without resetting the logic, and no transfer is lost then.
@@ -428,8 +442,11 @@ was raised during or before the core reset is taken as soon as the logic leaves 
 
 ``rst_fab_n`` is the AHB-Lite bus reset, asserted and released synchronously to clk_fab.
 It drives the fab logic directly, so a transfer in the first clk_fab cycle after release
-is taken like any other. It returns the status copy, the counters and the bus state to
-their reset values. The RU table and ``NRU`` have no reset. A raised commit request is
+is taken like any other. It returns COUNT, COMMIT_DONE and the bus state to their reset
+values. STATUS bits 2, 3 and 8 to 11 have no fab reset and go on showing the core's state. After a fab reset alone COUNT reads 0 until the next copy from the
+core, which arrives at most seven clk_fab cycles plus eight clk_core cycles after the
+first clk_fab edge at which ``rst_fab_n`` is sampled high (nine clk_fab cycles at the
+functional periods). The RU table and ``NRU`` have no reset. A raised commit request is
 kept through a fab reset until the core acknowledges it, so a raised commit always
 completes and ``STATUS.COMMIT_DONE`` says so.
 
@@ -440,7 +457,8 @@ OKAY, ``ahb_hrdata`` 0). From the first clk_fab edge of a fab reset until the fi
 at which ``rst_fab_n`` is sampled high, the slave therefore shows the idle response, and a
 transfer whose data phase is cut by the reset is abandoned without an ERROR response.
 A write whose data phase ends at that first edge still loads the RU table or ``NRU`` with
-the ``ahb_hwdata`` of that edge, because neither has a reset.
+the ``ahb_hwdata`` of that edge, because neither has a reset. A COMMIT write that ends
+there raises a commit request, which is kept and completes like any other.
 Between the assertion of ``rst_fab_n`` and that first edge the outputs keep their values,
 because no input reaches them without a register. The pass-through outputs (``ahbn_*``
 and ``ahbs_*``) have no register and follow their inputs during a fab reset as at any
@@ -509,16 +527,18 @@ with ``tests/bench/run_bench.sh modulations multiru``, which print a line
    Case            RUs  Tones a   Symbols  Drain latency  Split pairs  Run
                         symbol             (cycles)       (cycles)
    ==============  ===  ========  =======  =============  ===========  ===========
-   mod_b1          3    486       2        269            0            modulations
-   mod_b2 to       3    486       2        270            0            modulations
+   mod_b1          3    486       2        267            0            modulations
+   mod_b2 to       3    486       2        268            0            modulations
    mod_b12
-   overdrive       2    672       2        361            0            modulations
-   multiru         9    1,692     2        901            24           multiru
-   table16         16   1,124     3        620            12           multiru
+   overdrive       2    672       2        360            0            modulations
+   multiru         9    1,692     2        895            24           multiru
+   table16         16   1,124     3        600            12           multiru
    shared996       2    1,960     2        1,045          40           multiru
-   shared4x242     8    1,872     2        1,184          208          multiru
+   shared4x242     8    1,872     2        1,169          208          multiru
    shared2x996     2    3,920     2        3,952          1,968        multiru
    shared4x996     2    7,840     2        7,881          3,936        multiru
+   table16_nsd102  16   1,632     1        841            0            multiru
+   table16_nsd2    16   32        12       40             0            multiru
    ==============  ===  ========  =======  =============  ===========  ===========
 
 The drain latency is the largest over the symbols of the case, and the split pairs are
@@ -526,7 +546,7 @@ the case's total. A symbol whose reads start at once drains in its read cycles (
 tones plus its split pairs) and 24 to 32 cycles more, as a single-user symbol does
 (3,947 = 3,920 + 27 in the workload). Where a symbol needs splits, its reads outlast its
 input, so the next symbol waits for them. That wait is part of the largest figure, for example
-1,072 cycles for the first symbol of shared4x242 and 1,184 for the second.
+1,065 cycles for the first symbol of shared4x242 and 1,169 for the second.
 
 Ranges of two or four subblocks shared by two users (shared2x996 and shared4x996) split
 half of their group pairs, 984 and 1,968 a symbol, so a symbol takes 2,944 and 5,888
