@@ -171,7 +171,6 @@ module dmap_sequencer
   logic [1:0]          slot_ready;
   logic [1:0]          slot_ready_next;
   logic                next_slot;
-  logic                next_slot_next;
   logic                next_ready;
   entry_config_t [1:0] slot_config;
   entry_config_t       next_config;
@@ -382,7 +381,6 @@ module dmap_sequencer
   // so that entries of one pair follow each other without a gap. The ring
   // restarts at entry 0 while the table is not valid, to pick up a new table.
   assign make = table_valid && ((queued != 2'd2) || load);
-  assign next_slot_next = next_slot ^ load;
 
   always_comb begin
     slot_ready_next = slot_ready;
@@ -415,8 +413,12 @@ module dmap_sequencer
       end
       queued <= queued + {1'b0, make} - {1'b0, load};
       slot_ready <= slot_ready_next;
-      next_slot <= next_slot_next;
-      next_ready <= slot_ready_next[next_slot_next];
+      next_slot <= next_slot ^ load;
+      if (load) begin
+        next_ready <= slot_ready[!next_slot] || (making && (making_slot != next_slot));
+      end else begin
+        next_ready <= next_ready || (making && (making_slot == next_slot));
+      end
     end
   end
 
@@ -546,6 +548,10 @@ module dmap_sequencer
   assign quad = {pair2_read, first_half};
   assign short_window = pair2_kind == WINDOW_SHORT;
 
+  function automatic logic at_most_one(logic [3:0] mask);
+    return (mask & (mask - 4'd1)) == '0;
+  endfunction
+
   function automatic logic clash(logic [9:0] a, logic [9:0] b);
     return (a[1:0] == b[1:0]) && (a != b);
   endfunction
@@ -604,6 +610,7 @@ module dmap_sequencer
   pair_info_t       pending_info;
   logic             pending_window;
   logic             pending_frame_last;
+  logic             pending_single;
   logic             pending_busy;
   logic [3:0]       pending_lowest;
   logic [3:0]       pending_rest;
@@ -647,7 +654,7 @@ module dmap_sequencer
   // Queue a group pair or short window behind the last pending item, so that
   // a later first half still loads while an item issues.
   assign pair2_direct = pair2_valid && ((pair2_kind == GROUP_PAIR) || short_window);
-  assign pair2_to_pending = from_pending && (pending_rest == '0) && pair2_direct;
+  assign pair2_to_pending = from_pending && pending_single && pair2_direct;
   assign pair2_consumed = pair2_to_half
                        || (fire && ((from_group && !group_hold) || from_window || pair2_to_pending));
 
@@ -703,6 +710,7 @@ module dmap_sequencer
     if (reset) begin
       first_half_valid <= 1'b0;
       pending_mask <= '0;
+      pending_single <= 1'b0;
     end else begin
       if (pair2_to_half) begin
         first_half_valid <= 1'b1;
@@ -711,10 +719,13 @@ module dmap_sequencer
       end
       if (fire && pair2_to_pending) begin
         pending_mask <= {2'b00, direct_mask};
+        pending_single <= !direct_mask[1];
       end else if (fire && from_pending) begin
         pending_mask <= pending_rest;
+        pending_single <= at_most_one(pending_rest);
       end else if (fire && from_window) begin
         pending_mask <= window_mask & 4'b1110;
+        pending_single <= at_most_one(window_mask & 4'b1110);
       end
     end
   end

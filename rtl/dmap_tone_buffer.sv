@@ -100,6 +100,7 @@ module dmap_tone_buffer
   logic [SLOTS-1:0] pending;
   logic [SLOTS-1:0] gathered_slot;
   logic [SLOTS-1:0] launch;
+  logic             none_waiting;
 
   // beat register
   write_beat_t beat;
@@ -110,6 +111,7 @@ module dmap_tone_buffer
   logic        expect_first;
 
   assign beat_blocked = beat_valid && (pending[beat.word[0][1:0]] || pending[beat.word[1][1:0]]);
+  assign none_waiting = pending == '0;
   assign beat_moves = beat_valid && !beat_blocked;
 
   // A symbol's beats wait while the previous symbol of the same buffer has
@@ -274,11 +276,12 @@ module dmap_tone_buffer
                    || (beat_moves && beat.symbol_end && (hit != 2'b00 || (gathered && !waiting)));
 
     // Launch a word in the cycle of its last tone, so that the next symbol's
-    // first beat can use the slot in the cycle after. A word that waits for
-    // the read side, or that a flush ends, is launched from the waiting state.
+    // first beat can use the slot in the cycle after. This is done only while
+    // no slot waits, when the beat always moves, to keep beat_moves off the
+    // launch. Other words are launched from the waiting state.
     assign word_end = ((beat.word[0][1:0] == 2'(i)) && (beat.word_last[0] || beat.symbol_end))
                    || ((beat.word[1][1:0] == 2'(i)) && (beat.word_last[1] || beat.symbol_end));
-    assign launch_now = beat_moves && word_end && !owned[beat_buffer];
+    assign launch_now = beat_valid && none_waiting && word_end && !owned[beat_buffer];
     assign launch[i] = (waiting && !owned[gather_buffer]) || launch_now;
     assign gathered_slot[i] = gathered;
     assign pending[i] = waiting;
