@@ -302,9 +302,10 @@ estimate_parasitics -placement
 # estimate to the extraction with the flow's settings (runs/grt_calibration.rst).
 source $::env(DMAP_ROOT)/flow/tree_taps.tcl
 set_case_analysis 0 $scan_controls
-lift_tree_taps 40 "fanout tap"
+lift_tree_taps 40 "fanout tap" $slew_limit
 unset_case_analysis $scan_controls
 estimate_parasitics -placement
+electrical_misses lifted
 
 # size every buffer of the trees again, those of the repair too
 set tree_buffers {}
@@ -316,6 +317,7 @@ dict for {name entry} $roots {
   }
 }
 size_buffers $tree_buffers
+electrical_misses sized
 
 # Repair leaves clock nets alone, so each clock gate whose output is over the limit takes the next size, up to ICGx5.
 # The tone buffer's bank gates (ICGx1 from the RTL) drive their macros' clock pins directly.
@@ -336,6 +338,14 @@ for {set round 1} {$round <= 4} {incr round} {
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 estimate_parasitics -placement
+
+# repair what the tap moves, the sizing and the legalization left over a limit
+if {[electrical_misses legalized] > 0} {
+  repair_design
+  detailed_placement -max_displacement {1000 200}
+  check_placement -verbose
+  estimate_parasitics -placement
+}
 
 # Check every tree: no driver over its fanout, no pin over the slew target.
 set failures {}

@@ -28,9 +28,21 @@ proc move_tap {iterm net} {
   }
 }
 
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+    }
+  }
+  return $worst
+}
+
 # Move loads for every output port whose worst setup slack is under margin (in the SDC's unit). Returns the names of
-# the nets that changed; tag starts each log line.
-proc lift_tree_taps {margin tag} {
+# the nets that changed; tag starts each log line. With a slew limit, a level whose loads would then pass it is not
+# taken: a register's output inverter drove 611 ps after a repair chain's buffer moved onto it.
+proc lift_tree_taps {margin tag {slew_limit 0}} {
   set block [ord::get_db_block]
   set changed {}
   set moved_taps 0
@@ -72,6 +84,10 @@ proc lift_tree_taps {margin tag} {
           move_tap $iterm $level
           set slack [port_slack $port]
           puts [format "%s: round %d, %s with %s on %s: %.1f ps" $tag $round [get_full_name $port] $name [$level getName] $slack]
+          if {$slew_limit > 0 && [worst_load_slew $level] > $slew_limit} {
+            puts [format "%s: %s over the slew limit there" $tag [$level getName]]
+            continue
+          }
           if {$slack > $best + 0.5} {
             set best $slack
             set choice $level
