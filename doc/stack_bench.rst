@@ -343,29 +343,46 @@ Mutants
 The sign-off draws the stack's mutants from all three instances, so a mutant in an
 instance that never carries the traffic that shows it cannot be caught. That is why
 every instance plays every case. ``signoff run signoff/dmap_stack.toml --only mutants
---out build/so-mutants -j 4`` gives these figures, in 9 to 11 minutes:
+--out build/so-stack-mut -j 4`` gave these figures on the current RTL, in 10 minutes:
 
 .. table::
 
    =============  =====================  ==========  ==========  =====
    Draw           Runs                   Caught      Needed      Bar
    =============  =====================  ==========  ==========  =====
-   All modules    stack and traffic      25 of 30    26          85%
    All modules    all six                29 of 30    26          85%
-   Control logic  stack and traffic      14 of 20    14          70%
-   Control logic  all six                20 of 20    14          70%
+   Control logic  all six                17 of 20    14          70%
    =============  =====================  ==========  ==========  =====
 
-The survivor is the reset value of ``issue_valid`` in the sequencer of instance 2. It
-keeps the readout busy for one cycle after a core reset, so a commit that is pending
-when the reset ends is taken one cycle later. The specification gives no edge for that
-take, so no run can tell.
+Four mutants survive:
+
+- The reset value of ``issue_valid`` in the sequencer of instance 2. It keeps the readout
+  busy for one cycle after a core reset, so a commit that is pending when the reset ends
+  is taken one cycle later. The specification gives no edge for that take, so no run can
+  tell.
+- ``word_end`` of slot 3 in the tone buffer of instance 2 without its lane 0 term. A word
+  of stream 0 that ends in slot 3 is then written from the waiting state, a cycle later.
+  The next beat never uses that slot, so no cycle is lost, and the drain of such a symbol
+  grows by one cycle, which the drain bounds allow. The block's bench does not catch it
+  either (a copy of the RTL with this mutation made by hand passed its twelve runs).
+- ``pending_single`` of the sequencer of instance 1 stuck at 1, which lets a group pair or
+  a window of two queue behind a pending window with more than one item left. A copy of
+  the RTL with this mutation made by hand passed the block's twelve runs too. Whether any
+  legal table reaches that state was not settled, and no test catches it.
+- The load condition of ``flush_cwlen`` in the deparser of instance 0, inverted. It shows
+  only when a chunk that closes a beat follows an entry's spilled last beat and the two
+  entries have different codeword lengths. No case of the stack does that, and the
+  block's bench catches it in the ``spill`` case of its multiru run (a copy of the RTL
+  with this mutation made by hand failed there on LLR beats).
 
 The check's RTL read of the stack used to stop inside Yosys at random, with a double free
 or a segmentation fault after ``read_slang``. With ``signoff`` 1.6d it stopped once in its
 ``opt_clean`` pass on an earlier machine, and then passed in two runs of two on the
-current one (11 and 9 minutes), each catching 29 of 30 and 20 of 20. A crash fails the
-check, and no pending row stands for it any more.
+current one (11 and 9 minutes), each catching 29 of 30 and 20 of 20 on the RTL before
+the repair of its commit status and full-rate throughput. On the current RTL it stopped
+once more in ``opt_clean`` (in a run with the bench and coverage, which passed), and the
+next run of the mutants alone passed. A crash fails the check, and no pending row stands
+for it any more.
 
 Not covered
 -----------
