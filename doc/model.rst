@@ -101,6 +101,8 @@ positions, rising within each range.
                     one symbol
    table16_nsd2     16 one-stream entries of NSD 2, BITS 12, one packet   192     0       0
                     of 12 symbols
+   shared_short     a 106-tone range shared by two one-stream users at    300     0       148
+                    DTM 17, then a 52-tone two-stream entry, 2 symbols
    spill            106-tone one-stream entries at BITS 10, 12 and 10,    1,656   0       0
                     then a two-tone entry at BITS 4, one packet of 12
                     symbols

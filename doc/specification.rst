@@ -537,6 +537,7 @@ with ``tests/bench/run_bench.sh modulations multiru``, which print a line
    shared4x242     8    1,872     2        1,169          208          multiru
    shared2x996     2    3,920     2        3,952          1,968        multiru
    shared4x996     2    7,840     2        7,881          3,936        multiru
+   shared_short    3    300       2        322            148          multiru
    table16_nsd102  16   1,632     1        841            0            multiru
    table16_nsd2    16   32        12       40             0            multiru
    ==============  ===  ========  =======  =============  ===========  ===========

@@ -366,9 +366,10 @@ Four mutants survive:
   grows by one cycle, which the drain bounds allow. The block's bench does not catch it
   either (a copy of the RTL with this mutation made by hand passed its twelve runs).
 - ``pending_single`` of the sequencer of instance 1 stuck at 1, which lets a group pair or
-  a window of two queue behind a pending window with more than one item left. A copy of
-  the RTL with this mutation made by hand passed the block's twelve runs too. Whether any
-  legal table reaches that state was not settled, and no test catches it.
+  a window of two queue behind a pending window with more than one item left. No case of
+  the stack reaches that state. The block's bench catches it in the ``shared_short`` case
+  of its multiru run (a copy of the RTL with this mutation made by hand failed there on 30
+  LLR beats).
 - The load condition of ``flush_cwlen`` in the deparser of instance 0, inverted. It shows
   only when a chunk that closes a beat follows an entry's spilled last beat and the two
   entries have different codeword lengths. No case of the stack does that, and the

@@ -206,6 +206,15 @@ def case_spill(rng):
     return Case("spill", entries, flatten(found), [p for p, _ in found], expect_splits=0)
 
 
+def case_shared_short(rng):
+    # A 102-tone range shared at DTM 17, whose last full windows split, so that items are
+    # still pending when the short window of the next two-stream entry arrives.
+    entries = [replace(ru_entry(102, 12), dtm=17), replace(ru_entry(102, 12, shared=True), dtm=17),
+               ru_entry(48, 8, two_stream=True)]
+    found = packets(entries, [2], rng, start=-2048)
+    return Case("shared_short", entries, flatten(found), [p for p, _ in found])
+
+
 def case_multiru(rng):
     entries = [ru_entry(24, 2), ru_entry(24, 4, two_stream=True), ru_entry(48, 6, two_stream=True),
                ru_entry(48, 8), ru_entry(102, 10), ru_entry(102, 4, two_stream=True),
@@ -363,6 +372,7 @@ BUILDERS = {
     "shared4x996": case_shared_subblocks("shared4x996", 3920, 2),
     "table16_nsd102": case_sixteen("table16_nsd102", 102, 1),
     "table16_nsd2": case_sixteen("table16_nsd2", 2, 12),
+    "shared_short": case_shared_short,
     "spill": case_spill,
     "pilot_twice": case_pilot_twice,
     "pilot_missing": case_pilot_missing,

@@ -122,10 +122,12 @@ a proof that ``signoff`` accepts:
   one-subblock entries matched the tone map everywhere.
 
 The stack's own draw (``doc/stack_bench.rst``) caught 29 of 30 and 17 of 20. Of its four
-survivors, ``pending_single`` stuck at 1 in the sequencer, a flag of 4c0a8ae, also passed
-the block's twelve runs in a copy of the RTL mutated by hand; whether a legal table
-reaches a queued pair behind a window with two items left was not settled, and no test
-catches it.
+survivors, ``pending_single`` stuck at 1 in the sequencer, a flag of 4c0a8ae, first passed
+the block's twelve runs too. A shared 102-tone range at DTM 17 whose last full windows
+split, followed by a 52-tone two-stream entry, leaves three items pending when that
+entry's short window arrives; that case (``shared_short``, in the multiru run) now fails
+on a copy of the RTL with the mutation made by hand (30 LLR beats differ) and passes on
+the RTL.
 
 Not checked
 -----------

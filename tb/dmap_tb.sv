@@ -1706,8 +1706,8 @@ module dmap_tb;
 
   // Several RUs with bank conflicts and shared tone ranges.
   task automatic run_multiru();
-    string names [9] = '{"multiru", "table16", "shared996", "shared4x242", "shared2x996", "shared4x996",
-                         "spill", "table16_nsd102", "table16_nsd2"};
+    string names [10] = '{"multiru", "table16", "shared996", "shared4x242", "shared2x996", "shared4x996",
+                          "shared_short", "spill", "table16_nsd102", "table16_nsd2"};
     int    id;
     int    symbols;
     int    splits;
@@ -1721,14 +1721,14 @@ module dmap_tb;
     measured_splits = 0;
     split_field = '0;
     latency = 0;
-    for (int n = 0; n < 9; n++) begin
+    for (int n = 0; n < 10; n++) begin
       load(names[n], id);
 
       // The last three have no shared range and run at full rate.
-      if (n < 6) play_case(id);
+      if (n < 7) play_case(id);
       else send_full_rate(id);
       measure_multiru(id, symbols, split_field, case_latency, case_splits);
-      if (n >= 6) check_full_rate(id);
+      if (n >= 7) check_full_rate(id);
       symbols = symbols + int'(case_meta[id][5]);
       splits = splits + int'(case_meta[id][6]);
       measured_splits = measured_splits + case_splits;

@@ -15,7 +15,7 @@ import vectors as vx  # noqa: E402
 CASES = ["workload", "mod_b1", "mod_b2", "mod_b4", "mod_b6", "mod_b8", "mod_b10", "mod_b12",
          "su80_1ss", "su160_1ss", "multiru", "pilot_twice", "pilot_missing", "seq_tone",
          "seq_stream", "small", "overdrive", "table16", "shared996", "shared4x242", "shared2x996",
-         "shared4x996", "table16_nsd102", "table16_nsd2", "spill", "eos_held"]
+         "shared4x996", "table16_nsd102", "table16_nsd2", "shared_short", "spill", "eos_held"]
 CASES += [name for name in gc.BUILDERS if name.startswith("ru")]
 FILES = ["config", "det", "pil", "llr", "meta"]
 
