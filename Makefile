@@ -120,7 +120,11 @@ $(RESULTS)/5_4_vt_swap.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_vt.
 # the threshold-voltage stage's own, or one of the same wires.
 LANE_SPEF ?= $(RESULTS)/5_4_vt_before.spef
 LANE_MARGIN ?= 250
-$(RESULTS)/5_5_lane_paths.txt: $(RESULTS)/5_4_vt_swap.odb $(call src,scripts/check_passthrough.tcl $(SDC) $(SETTINGS))
+# the margin's value has a digest of its own, so that a new margin redoes the list
+$(HASH)/lane_margin.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(LANE_MARGIN)" | cmp -s - $@ 2>/dev/null || echo "$(LANE_MARGIN)" > $@
+$(RESULTS)/5_5_lane_paths.txt: $(RESULTS)/5_4_vt_swap.odb $(HASH)/lane_margin.txt $(call src,scripts/check_passthrough.tcl $(SDC) $(SETTINGS))
 	rm -f $@ $(RESULTS)/5_5_lane_arcs.txt
 	test -s $(LANE_SPEF)
 	$(ORFS) run RUN_LOG_NAME_STEM=5_5_lane_arcs RUN_SCRIPT=$(CURDIR)/scripts/check_passthrough.tcl LOG_DIR=$(LOGS) \
@@ -198,8 +202,13 @@ $(RESULTS)/5_5_eco_region.odb: $(RESULTS)/$(ECO_REGION_FROM).odb $(call src,flow
 FINAL_SOURCE ?= 5_5_eco_region
 $(RESULTS)/6_final.odb: $(RESULTS)/$(FINAL_SOURCE).odb $(call src,flow/finish.tcl $(SETTINGS))
 	$(call STAGE,6_final,finish.tcl) DMAP_FINAL_SOURCE=$(FINAL_SOURCE)
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+# KLayout draws a path's short last segment with that segment's extension alone, short of the database's metal:
+# flow/stream_def.py writes those path ends again before the stream (26 on the sixth layout).
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call src,flow/stream_def.py)
+	python3 flow/stream_def.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(RESULTS)/6_final_router.def $(RESULTS)/6_final.def
 	$(ORFS) do-gds RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) OBJECTS_DIR=$(BUILD)/dmap/objects
+	! grep -q "Joining path" $(LOGS)/6_1_merge.log
 	test -s $@
 
 # block picture for the README; PICTURE_WINDOW (left bottom right top in um) also draws that window track by track

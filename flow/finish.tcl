@@ -22,6 +22,7 @@ check_placement -verbose
 check_supplies
 write_db $results/6_final.odb
 
-# write the layout and the netlist
-write_def $results/6_final.def
+# write the layout and the netlist; the GDS is streamed from 6_final.def, which flow/stream_def.py writes from this
+# DEF so that KLayout draws the database's metal at short path ends
+write_def $results/6_final_router.def
 write_verilog $results/6_final.v -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]

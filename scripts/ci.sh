@@ -51,6 +51,9 @@ step xcheck tests/xcheck/run_xcheck.sh --elaborated
 # router access to stacked macros
 step macro_access tests/macro_access/run.sh
 
+# path ends of the DEF that the GDS is streamed from
+step stream_def python3 -m unittest tests/stream_def/test_stream_def.py
+
 # stack: netlist, constraints and bench
 step stack_synth make stack-synth
 step early_stack signoff run signoff/dmap_stack.toml --early build/stack/results/1_synth.v -j 2
