@@ -2,7 +2,7 @@ Chip integration
 ================
 
 ``dmap`` is the receive soft demapper and stream deparser of one radio of the access
-point, hardened as an ASAP7 macro of 134.568 x 439.020 um with eight
+point, hardened as an ASAP7 macro of 134.568 x 439.040 um with eight
 ``fakeram7_256x256`` macros. It takes two tones a cycle from the MIMO detector on its
 west edge and sends 24 six-bit LLRs a cycle to the LDPC decoders on its east edge, both
 on clk_core at 1.12 GHz, and it is configured over 32-bit AHB-Lite on clk_fab at
@@ -10,11 +10,13 @@ on clk_core at 1.12 GHz, and it is configured over 32-bit AHB-Lite on clk_fab at
 column (``dmap_stack``) between the detector and the decoders. The AHB-Lite bus enters
 at the column's north edge and passes through each block to the one below it.
 
-The design is not signed off. Unless the text names another run, every measured figure
-in this guide comes from the second layout of the block (``runs/route_second.rst``, RTL
-of commit e8166cf, flow of commit d976a49) and from the column built on its views
-(``doc/stack_layout.rst``, section The stack on the routed block). The release run of
-the next layout will replace them.
+The design is not signed off. The sign-off run of the current layout passes timing and
+the electrical checks, and fails routing, DRC and the comparison with the RTL; its LVS
+passes on the GDS of the corrected stream. Unless the text names another run, every
+measured figure in this guide comes from that layout, the sixth of the block
+(``runs/route_sixth.rst``, RTL of commit 4c0a8ae), and from the column that
+``make stack`` built on its views. Where no figure of the sixth layout exists, the text
+gives an earlier layout's figure and names its layout and run.
 
 Hand-off files
 --------------
@@ -69,11 +71,13 @@ SS with propagated clocks and writes them out with OpenSTA's ``write_sdc``. Each
 delay then names the clock pin of the register nearest that mean as its reference pin,
 so your timer adds that register's clock latency at every corner, and the files need
 neither the procedure nor any other file. Read them with ``dmap.v`` and ``dmap.spef``.
-On the second layout each file gives the worst setup and hold slack of every path group
-at SS within 0.1 ps of its sources (``scripts/check_sdc.sh``, which the views stage
+On the sixth layout each file gives the worst setup and hold slack of every path group
+at SS within 0.1 ps of its sources (5 groups in ``func``, 7 in ``shift``), and neither
+file names another file or the procedure (``scripts/check_sdc.sh``, which the views stage
 runs). Note that the register is chosen at SS, and at TT and FF the sources may choose
-another register near the mean. At TT the written ``func`` file gives every clock group
-the slack of its sources, and the paths under ``set_max_delay`` 2.1 ps more.
+another register near the mean. On the second layout, at TT the written ``func`` file
+gave every clock group the slack of its sources, and the paths under ``set_max_delay``
+2.1 ps more.
 
 The timing models hold no derate and no clock uncertainty, so you apply both. Each clock
 to output and combinational arc has a late table, from the latest path, and early tables,
@@ -82,24 +86,27 @@ outputs alike. Each table point is the block's arrival timed on its extraction a
 index less the output pin's capacitance, since the pass-through's last nets carry enough
 resistance (up to 2.5 ps/fF) that the outside load matters. On the third layout both sides
 of every arc lie within 0.5 ps (SS), 0.3 ps (TT) and 0.2 ps (FF) of the block's own timing
-at 5 fF (``runs/views_load.rst``); a check at 5 fF compares one point of each table. Flat
-timing with ``dmap.v`` and ``dmap.spef`` (``scripts/stack_flat_timing.sh`` for the
-column) remains the reference for paths inside the block.
+at 5 fF (``runs/views_load.rst``); a check at 5 fF compares one point of each table. On
+the sixth layout the views stage wrote the abstract, the extraction and the models of all
+three corners. Flat timing with ``dmap.v`` and ``dmap.spef``
+(``scripts/stack_flat_timing.sh`` for the column) remains the reference for paths inside
+the block.
 
 Placement and pins
 ------------------
 
-In the column, ``u_dmap_0`` sits at the north (y = 878.04 um), ``u_dmap_1`` in the
-middle (y = 439.02 um) and ``u_dmap_2`` at the south (y = 0), all at x = 0 in
-orientation R0, so the column measures 134.568 x 1317.060 um. Place the column as one
-piece. The AHB-Lite nets cross the seams by abutment and the supply straps join there,
-so no instance may be moved or turned against the others.
+In the column, ``u_dmap_0`` is placed at the north (y = 878.464 um), ``u_dmap_1`` in
+the middle (y = 439.424 um) and ``u_dmap_2`` at the south (y = 0.384 um), all at
+x = 0.384 um in orientation R0 (``N`` in the DEF). The blocks lie inside a routing margin
+of 0.384 um on every side, which holds the column's ports, so the column measures
+135.336 x 1317.888 um. Place the column as one piece. The AHB-Lite nets cross the seams
+by abutment and the supply straps join there, so no instance may be moved or turned
+against the others.
 
-The height of the second layout (439.020 um) is not a multiple of the 64 nm M6 track
-pitch. In the column the west and east pins of instances 1 and 0 therefore lie 44 and 24
-nm off the M6 tracks of instance 2, and your router reaches them with a via from M5 or
-M7. The floorplan now rounds the height up to 439.040 um, so that from the next layout
-on every instance's pins lie on track when instance 2 is placed on your M6 tracks.
+The floorplan rounds the block's height up to a whole number of 64 nm M6 track pitches
+(439.040 um is 6,860 pitches). When instance 2 is placed on your M6 tracks, the west and
+east pins of every instance lie on track. The second layout's height of 439.020 um was not
+such a multiple and left the pins of instances 1 and 0 44 and 24 nm off track.
 
 Pin order
 ^^^^^^^^^
@@ -108,16 +115,16 @@ Pin order
 (the south or west end, the middle or the north or east end of the edge) and offset, and
 the floorplan places the pin on the nearest track. Within a group, bits count up away
 from ``clk_core`` on the west edge, from south to north on the east edge and from west
-to east on the north and south edges. The positions below are those of the second
-layout's abstract.
+to east on the north and south edges. The positions below are those of the sixth
+layout's pin table (``dmap_pins.txt``), rounded to 0.1 um.
 
 .. table:: Pins of the block
 
    =====  =====  ====  ========  ========================================================  ================
    Edge   Layer  Pins  Pitch     Groups, from south to north or from west to east          Position (um)
    =====  =====  ====  ========  ========================================================  ================
-   west   M6     18    0.192 um  ``scan_out``, ``scan_in``, ``scan_mode``, ``scan_en``     y 202.2 to 205.5
-   west   M6     1     --        ``rst_core_n``                                            y 207.5
+   west   M6     18    0.192 um  ``scan_out``, ``scan_in``, ``scan_mode``, ``scan_en``     y 202.3 to 205.5
+   west   M6     1     --        ``rst_core_n``                                            y 207.6
    west   M6     49    0.192 um  detector lane 0 (``det_stream[0]``, ``det_tone``,         y 209.7 to 219.0
                                  ``det_weight``, ``det_q``, ``det_i``), ``det_eos``,
                                  ``det_sop``, ``det_ready``, ``det_valid``
@@ -128,7 +135,7 @@ layout's abstract.
                                  ``pil_ready``
    west   M6     2     0.576 um  ``rst_fab_n``, ``clk_fab`` (12 um below the north         y 426.4, 427.0
                                  edge)
-   east   M6     164   0.192 um  ``llr_data`` bits 0 to 71 (LLRs 0 to 11), ``llr_valid``,  y 203.8 to 235.2
+   east   M6     164   0.192 um  ``llr_data`` bits 0 to 71 (LLRs 0 to 11), ``llr_valid``,  y 203.9 to 235.2
                                  ``llr_ready``, ``llr_count``, ``llr_ru``,
                                  ``llr_cw_end``, ``llr_cw_pos``, ``llr_first``,
                                  ``llr_ru_last``, ``llr_sym_last``, ``llr_data`` bits 72
@@ -218,9 +225,9 @@ passes a synchronizer or a held handshake, so they need no phase relation.
 
 The constraints of both levels put a ``BUFx8_ASAP7_75t_L`` at each clock pin as the
 leaf of your clock tree, and a ``BUFx2_ASAP7_75t_L`` with a 5 fF load at every other
-port. Drive each clock pin from a leaf of that size. The second layout was built and
-measured with the earlier constraints, which put the ``BUFx2`` at the clock pins too, so
-the insertion below was measured with that driver.
+port. Drive each clock pin from a leaf of that size. The sixth layout was built and
+measured with these constraints. The second layout, whose clk_fab figures are quoted
+below, was built with earlier ones that put the ``BUFx2`` at the clock pins too.
 
 Clock insertion
 ^^^^^^^^^^^^^^^
@@ -231,35 +238,32 @@ budgets count from the mean arrival at the block's registers, your tree must tre
 clk_core pin as a sink whose registers lie the insertion below behind it, and balance
 the arrival at those registers against the registers of the detector and the decoders.
 
-The table gives the clk_core insertion from the pin to every sink, macros included, as
-``scripts/check_clock_tree.tcl`` measured it on the second layout with the SPEF that
-``signoff`` extracted (``make check-targets``, own checks of ``runs/route_second.rst``,
-recorded in commit 28761fc).
-The early arrival carries the 5% early derate and the late arrival the 5% late derate.
-Skew is the greatest mean arrival less the least.
+The table gives the clk_core insertion from the pin to every sink as
+``scripts/check_clock_tree.tcl`` measured it on the sixth layout (``make check-targets``)
+with the extraction that the views stage wrote (``dmap.spef``, the same for both
+corners). The tree reaches 14,829 sinks with a propagated arrival, the eight macros among
+them. Insertion is the latest arrival at any sink, with the 5% late derate. Each sink's
+mean is that of its early and late arrival, and skew is the greatest mean less the least.
+The macro clock pins take their load from the typical-only macro view, so both figures
+are estimates.
 
-.. table:: clk_core insertion of the second layout, ps
+.. table:: clk_core insertion of the sixth layout, ps (estimate)
 
-   ======  =======  ========  ==============  ===========  ==========  ========
-   Corner  Least    Greatest  Mean per sink,  Skew (mean)  Registers'  Macros'
-           (early)  (late)    least to                     mean        mean
-                              greatest
-   ======  =======  ========  ==============  ===========  ==========  ========
-   SS      340.8    495.1     367.5 to 462.0  94.6         405.9       401.2 to
-                                                                       457.3
-   FF      200.9    298.0     215.9 to 279.2  63.3         241.0       221.4 to
-                                                                       244.7
-   ======  =======  ========  ==============  ===========  ==========  ========
+   ======  ================  ===========
+   Corner  Insertion (late)  Skew (mean)
+   ======  ================  ===========
+   SS      260.4             35.1
+   FF      183.0             27.3
+   ======  ================  ===========
 
-The check measured the slow and fast corners only, so no TT figure exists. The timing
-models carry the insertion of each corner as their minimum and maximum clock tree path,
-without derate. The specification's targets are 350 ps of insertion and 80 ps of skew.
-The second layout meets both at FF and misses both at SS, which stands open. In the same
-run clk_fab reached its 1,722 sinks at a mean of 220.7 to 249.1 ps at SS and 131.4 to
-153.3 ps at FF, against no target.
+The specification's targets are 350 ps of insertion and 80 ps of skew, and the sixth
+layout meets both at both corners. The check measured the slow and fast corners only, so
+no TT figure exists. The timing models carry the insertion of each corner as their
+minimum and maximum clock tree path, without derate.
 
-These figures are from the second layout. The release run of the next layout will
-replace them.
+clk_fab has no target, and its tree was not measured on the sixth layout. On the second
+layout it reached its 1,722 sinks at a mean of 220.7 to 249.1 ps at SS and 131.4 to
+153.3 ps at FF (own checks of ``runs/route_second.rst``).
 
 Port budgets
 ------------
@@ -314,15 +318,13 @@ edge at 1.1 ns and leave the north edge at 1.075 ns. At the column, 2.5 ns less 
 at the north edge, three pass-throughs of 250 ps and the uncertainty leave 575 ps each
 way at the south edge, which carries no function in a column of three.
 
-These budgets were set after the second layout, which was timed against earlier ones:
-1.1 ns each way at the slave's pins and 1.1 ns in and 1.075 ns out at every pass-through
-pin. No layout has been timed against the table yet. Both give each pass-through 250 ps,
-and the second layout misses it. Its slowest pass-through takes 342.9 ps at SS, 114 of
-the 121 are over (own checks of ``runs/route_second.rst``), and the pass-through outputs
-miss their budget by 92.9 ps at SS, 45.8 ps at TT and 19.1 ps at FF (``signoff`` run of
-the same record). Flat timing of the column on the second layout, under constraints that
-left 250 ps for the request's path through all three blocks, puts that path 767.5 ps
-late at SS (``doc/stack_layout.rst``).
+The sixth layout was timed against this table, and its sign-off run passes all 45 slack
+items and all 13 electrical items. Its slowest of the 121 pass-through arcs takes
+215.2 ps pin to pin at SS against the 250 ps limit (``scripts/check_passthrough.tcl``,
+``make check-targets``). Flat timing of the column on the sixth layout meets setup at
+both corners (+12.1 ps at SS, inside a block) and hold at SS (+20.1 ps), and misses hold
+at FF by 0.15 ps from ``det_i[6]`` to its input register in each instance
+(``scripts/stack_flat_timing.sh``), which stands open.
 
 Power
 -----
@@ -332,11 +334,11 @@ grid, six for each net, 1.6 um wide and running the full height of the block. Th
 alternate at a pitch of 10.8 um, so each 21.6 um holds one VDD and one VSS strap
 (``flow/pdn.tcl``, and the grid below M9 in ``doc/floorplan.rst``). In the column the
 straps of the three blocks meet at the seams, and the stack draws one strap of the same
-width over each, so the column has six VDD and six VSS pins, 1,317.06 um long. M8 and M9
+width over each, so the column has six VDD and six VSS pins, 1,317.888 um long. M8 and M9
 carry only supplies, and the abstract obstructs M1 to M9 over the whole block, so route
 no signal over the column.
 
-.. table:: M9 supply pins of the second layout (x of the left edge, um, y 0 to 439.02)
+.. table:: M9 supply pins of the sixth layout (x of the left edge, um, y 0 to 439.04)
 
    =  ==============================================
       Net Straps
@@ -354,14 +356,16 @@ included, falls in the share left to the stack and the chip.
    =================  ======  ====================  ================================
    Part               Budget  Measured              Run
    =================  ======  ====================  ================================
-   Block, M9 pins to  2.0%    1.10% VDD, 1.00% VSS  ``signoff`` ``ir``,
-   cells                      (estimate)            ``runs/route_second.rst``
+   Block, M9 pins to  2.0%    1.10% VDD, 1.00% VSS  ``signoff`` ``ir`` of the
+   cells                      (estimate)            second layout,
+                                                    ``runs/route_second.rst``
    Stack and chip,    1.0%    not measured          the column's ``ir`` check stops,
    supply to M9 pins                                since it finds no routed net
    Total              3%      --                    --
    =================  ======  ====================  ================================
 
-The block draws 87.4 mW at TT (``signoff`` ``power``, the same run). The power of the
+The block's drop and power were not measured on the sixth layout. On the second layout
+the block drew 87.4 mW at TT (``signoff`` ``power``, the same run). The power of the
 column has not been measured.
 
 Scan
@@ -389,8 +393,8 @@ output, so a chain of odd length inverts the bit it shifts (``doc/scan.rst``).
    7      ``scan_in[7]``, ``scan_out[7]``  clk_fab   1,720   non-inverting
    =====  ===============================  ========  ======  =============
 
-The lengths come from the chain report of the second layout's scan stage
-(``4_1_scan``, 16,059 flops), and the shift simulation
+The sixth layout's chains were not measured. The lengths come from the chain report of
+the second layout's scan stage (``4_1_scan``, 16,059 flops), and the shift simulation
 (``tests/scan/run_scan_shift.sh``) passed all eight chains on its routed netlist. The
 RTL drives ``scan_out`` with 0, since the chains are stitched in the layout, so simulate
 scan on ``dmap.v``.
@@ -413,12 +417,11 @@ flops' scan inputs, and leave ``scan_out`` open if you do not use it.
 
 In the column each instance has its own scan ports (``scan_in_k``, ``scan_out_k``,
 ``scan_en_k``, ``scan_mode_k``), and the chains of the three instances are not joined.
-Your test controller therefore sees 24 chains, the longest of 2,049 flops, which take
-2,049 shift cycles (20.5 us at 100 MHz). Capture cycles (``scan_mode`` at 1 with
-``scan_en`` at 0) have no mode in the constraints and have not been timed. The
-scan-enable tree of the second layout reaches 1.61 ns of slew at its worst flop against
-the 227 ps limit (``signoff`` ``electrical``, open), so shift timing is not closed on
-that layout.
+Your test controller therefore sees 24 chains. On the second layout the longest holds
+2,049 flops, which take 2,049 shift cycles (20.5 us at 100 MHz). Capture cycles
+(``scan_mode`` at 1 with ``scan_en`` at 0) have no mode in the constraints and have not
+been timed. Mode ``shift`` is timed in the sign-off run, whose slack and electrical items
+all pass on the sixth layout, the slew of the scan-enable tree included.
 
 Resets and power-up
 -------------------
@@ -436,9 +439,9 @@ pins.
                    two-stage synchronizer                                 is marked invalid, and the core's
                    to clk_core                                            sticky errors and counters clear.
    ``rst_fab_n``   asserted and released     clk_fab input at 1.1 ns      COUNT, COMMIT_DONE and the bus
-                   synchronously to clk_fab                               state. The RU table, NRU, a raised
-                                                                          commit request and the core's
-                                                                          status bits are kept.
+                   synchronously to clk_fab                               state. The RU table, NRU, a
+                                                                          raised commit request and the
+                                                                          core's status bits are kept.
    ==============  ========================  ===========================  =================================
 
 A reset of one domain alone leaves the registers of the other domain as they are. The
@@ -469,11 +472,6 @@ response: ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0. Betwe
 assertion and that first edge they keep their values. A transfer cut by the reset is
 abandoned without an ERROR response. The pass-throughs have no register, so the other
 instances stay reachable through a block whose fab reset is asserted.
-
-Note that the netlist and timing models of the second layout predate the registered
-response. In them ``ahb_hreadyout`` and ``ahb_hresp`` follow ``rst_fab_n`` through a
-gate, with a timing arc from the pin, and the idle response appears as soon as the pin
-falls.
 
 Power-up
 ^^^^^^^^
@@ -534,18 +532,19 @@ therefore estimates.
    Figure                             Value                           Run
    =================================  ==============================  =================================
    Slack of paths that start or end   not reported separately         ``signoff`` ``slack``,
-   at a macro, at every corner                                        ``runs/route_second.rst``
-   Timing models at SS, TT and FF     written with the typical        views of the second layout,
-                                      macro view at every corner      ``doc/stack_layout.rst``
-   clk_core insertion at the macro    401.2 to 457.3 ps at SS,        own checks,
-   clock pins, whose load comes from  221.4 to 244.7 ps at FF         ``runs/route_second.rst``
-   the view                           (mean)
-   Static IR drop of the block        1.10% VDD, 1.00% VSS, each      ``signoff`` ``ir``,
-                                      macro taken at 3 mW             ``runs/route_second.rst``
-   Power of the block                 87.4 mW at TT                   ``signoff`` ``power``,
-                                                                      ``runs/route_second.rst``
-   Flat timing of the column          request north to south          ``scripts/stack_flat_timing.sh``,
-                                      -767.5 ps and bus reset         ``doc/stack_layout.rst``
-                                      -470.5 ps at SS, hold -11.2 ps
-                                      at FF
+   at a macro, at every corner                                        ``runs/route_sixth.rst``
+   Timing models at SS, TT and FF     written with the typical        views of the sixth layout
+                                      macro view at every corner
+   clk_core insertion and skew over   given under Clock insertion     own checks,
+   every sink, the macro clock pins                                   ``make check-targets``,
+   included, whose load comes from                                    ``runs/route_sixth.rst``
+   the view
+   Static IR drop of the block        1.34% VDD, 1.01% VSS            ``signoff`` ``ir`` of the sixth
+                                                                      layout, ``runs/route_sixth.rst``
+   Power of the block                 89.8 mW at TT on the workload   ``signoff`` ``power`` of the
+                                                                      sixth layout,
+                                                                      ``runs/route_sixth.rst``
+   Flat timing of the column          setup +12.1 ps at SS, hold      ``scripts/stack_flat_timing.sh``
+                                      +20.1 ps at SS and -0.15 ps at  on the sixth layout,
+                                      FF                              ``runs/route_sixth.rst``
    =================================  ==============================  =================================

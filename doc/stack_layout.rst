@@ -126,12 +126,11 @@ obstruction overlaps a signal pin on its layer, or comes closer to it than the l
 minimum spacing. If it fails, the step stops and renames the LEF ``dmap_rejected.lef``. You
 can run the check on any abstract with ``make check-abstract CHECK_ABSTRACT=file``.
 
-The block's height (439.02 um) is not a multiple of the M6 track pitch (64 nm), so in the
-stack the west and east pins of instances 1 and 0 lie 44 and 24 nm off instance 2's M6
-tracks. The exact shapes extend to the layers above and below each pin, so that a router
-can also reach such a pin with a via from M5 or M7. The stack adds the upper instances'
-own track patterns instead (see below). At the next layout the height becomes 439.040 um,
-6,860 pitches, and every instance is on one pattern.
+The block's height (439.040 um) is 6,860 pitches of the M6 tracks (64 nm), so every
+instance of the stack lies on one track pattern. Up to the second layout the height was
+439.02 um, which left the west and east pins of instances 1 and 0 44 and 24 nm off
+instance 2's M6 tracks; the exact shapes extend to the layers above and below each pin,
+so that a router can also reach such a pin with a via from M5 or M7.
 
 Checking the views
 ^^^^^^^^^^^^^^^^^^
@@ -171,19 +170,18 @@ Stack layout
 from the abstract. The three blocks abut north to south, with instance 0 at the north,
 inside a routing margin of 0.384 um on every side.
 
-.. table:: Stack outline with the current abstract (block 134.568 x 439.02 um)
+.. table:: Stack outline on the sixth layout's abstract (block 134.568 x 439.040 um)
 
    =========  =============================  ===========
    Item       Position                       Orientation
    =========  =============================  ===========
-   die        135.336 x 1317.828 um          --
-   u_dmap_0   x = 0.384, y = 878.424 um      R0
-   u_dmap_1   x = 0.384, y = 439.404 um      R0
+   die        135.336 x 1317.888 um          --
+   u_dmap_0   x = 0.384, y = 878.464 um      R0
+   u_dmap_1   x = 0.384, y = 439.424 um      R0
    u_dmap_2   x = 0.384, y = 0.384 um        R0
    =========  =============================  ===========
 
-With the 439.040 um block of the next layout the die becomes 135.336 x 1317.888 um. The
-core is the die, snapped to the rows, and its rows stay empty.
+The core is the die, snapped to the rows, and its rows stay empty.
 
 Routing margin
 ^^^^^^^^^^^^^^

@@ -1,36 +1,36 @@
 name,figure,value
 dmap,bench_cycles,19803
 dmap,bench_drain_latency,3947
-dmap,bench_modulations_drain_latency,361
+dmap,bench_modulations_drain_latency,360
 dmap,bench_modulations_split_pairs,0
 dmap,bench_multiru_drain_latency,7881
-dmap,bench_multiru_split_pairs,6188
+dmap,bench_multiru_split_pairs,6336
 dmap,bench_symbol_cycles,3920
 dmap,bench_traffic_end_ns,17646
 dmap,bench_traffic_start_ns,77
-dmap,cell_area_um2,18258.8
+dmap,cell_area_um2,18313.3
 dmap,core_area_um2,57843.8
 dmap,die_area_um2,59080.7
 dmap,excepted_endpoints,6662
 dmap,exceptions,12
-dmap,hold_slack_ns,0.006465
+dmap,hold_slack_ns,0.007183
 dmap,max_delays_ns,0.892857
 dmap,period_ns,0.892857
-dmap,power_mw,89.7767
-dmap,setup_slack_ns,0.003685
-dmap,synth_cells,133231
-dmap,timed_endpoints,70524
-dmap,wire_length_um,1.1741e+06
+dmap,power_mw,89.8414
+dmap,setup_slack_ns,0.012092
+dmap,synth_cells,134136
+dmap,timed_endpoints,71724
+dmap,wire_length_um,1.13148e+06
 dmap_stack,cell_area_um2,0
 dmap_stack,core_area_um2,178339
 dmap_stack,die_area_um2,178358
 dmap_stack,excepted_endpoints,6
 dmap_stack,exceptions,7
-dmap_stack,hold_slack_ns,-0.157423
+dmap_stack,hold_slack_ns,-0.146291
 dmap_stack,max_delays_ns,0.892857
 dmap_stack,period_ns,0.892857
 dmap_stack,power_mw,262.2
-dmap_stack,setup_slack_ns,-0.185742
+dmap_stack,setup_slack_ns,-0.208534
 dmap_stack,synth_cells,0
 dmap_stack,timed_endpoints,2442
-dmap_stack,wire_length_um,477.657
+dmap_stack,wire_length_um,477.682
