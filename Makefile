@@ -108,10 +108,13 @@ $(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco.
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_route.tcl flow/passthrough_lift.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_5_eco_route,eco_route.tcl)
 # Post-route repair without new wires: threshold-voltage swaps of footprint-equal cells on the routed block, timed on
-# its extraction (flow/eco_vt.tcl); DMAP_ECO_SPEF may name an extraction of the same routed database.
+# its extraction (flow/eco_vt.tcl). The extraction runs in a session of its own, because extract_parasitics drops the
+# router's patches from the wires of the session's database.
 vt-swap: $(RESULTS)/5_4_vt_swap.odb
-$(RESULTS)/5_4_vt_swap.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco_vt.tcl $(SDC) $(SETTINGS))
-	$(call STAGE,5_4_vt_swap,eco_vt.tcl)
+$(RESULTS)/5_4_vt_before.spef: $(RESULTS)/5_3_route_eco.odb $(call src,scripts/extract_routed.sh scripts/extract_routed.tcl $(SETTINGS))
+	scripts/extract_routed.sh $< $@
+$(RESULTS)/5_4_vt_swap.odb: $(RESULTS)/5_3_route_eco.odb $(RESULTS)/5_4_vt_before.spef $(call src,flow/eco_vt.tcl $(SDC) $(SETTINGS))
+	$(call STAGE,5_4_vt_swap,eco_vt.tcl) DMAP_ECO_SPEF=$(RESULTS)/5_4_vt_before.spef
 # Post-route reroute with new wires, routed in place by the region route below: the pass-through paths within
 # LANE_MARGIN of their limit at SS on the extraction go back onto their lanes (flow/passthrough_lanes.tcl), and each
 # net over the slew limit gets a buffer beside its driver (flow/eco_slew_edits.tcl). The margin is the whole limit, so

@@ -24,14 +24,14 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
-# DMAP_ECO_SPEF names an extraction of this same routed database; otherwise the stage extracts it.
-if {[info exists ::env(DMAP_ECO_SPEF)]} {
-  set spef $::env(DMAP_ECO_SPEF)
-  read_corners $spef
-} else {
-  set spef $results/5_4_vt_before.spef
-  extract_corners $spef
+# Read an extraction of this same routed database, made in a session of its own (DMAP_ECO_SPEF). Extracting here
+# rewrites the wires and drops the router's patches (255,432 to 928 on the sixth layout), and the database that this
+# stage saves would keep the stacked vias bare.
+if {![info exists ::env(DMAP_ECO_SPEF)] || ![file readable $::env(DMAP_ECO_SPEF)]} {
+  error "eco vt: DMAP_ECO_SPEF must name an extraction of $input made in another session"
 }
+set spef $::env(DMAP_ECO_SPEF)
+read_corners $spef
 report_state 5_4_vt_before
 set hold_before [sta::worst_slack -min]
 
