@@ -103,8 +103,9 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt_lift.odb $(call src,flow/route.tcl 
 	$(call STAGE,5_2_route,route.tcl)
 $(RESULTS)/5_3_route_eco.odb: $(RESULTS)/5_2_route.odb $(call src,flow/route_eco.tcl $(SETTINGS))
 	$(call STAGE,5_3_route_eco,route_eco.tcl)
-$(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(call src,flow/eco.tcl flow/eco_repair_edits.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
-	$(call STAGE,5_4_eco_repair,eco.tcl)
+# The repair reads the extraction of a session of its own, since it saves the database (see vt-swap below).
+$(RESULTS)/5_4_eco_repair.odb: $(RESULTS)/5_3_route_eco.odb $(RESULTS)/5_4_vt_before.spef $(call src,flow/eco.tcl flow/eco_repair_edits.tcl flow/ready_choice.tcl flow/input_hold.tcl flow/tree_taps.tcl $(SDC) $(SETTINGS))
+	$(call STAGE,5_4_eco_repair,eco.tcl) DMAP_ECO_SPEF=$(RESULTS)/5_4_vt_before.spef
 $(RESULTS)/5_5_eco_route.odb: $(RESULTS)/5_4_eco_repair.odb $(call src,flow/eco_route.tcl flow/passthrough_lift.tcl $(SDC) $(SETTINGS))
 	$(call STAGE,5_5_eco_route,eco_route.tcl)
 # Post-route repair without new wires: threshold-voltage swaps of footprint-equal cells on the routed block, timed on

@@ -19,6 +19,8 @@ Commands, all on 8 threads unless named::
    signoff run signoff/dmap.toml --only lvs --out ... -j 4
    make -o $R/6_final.odb -o $R/6_final.gds stack NUM_CORES=4    # 04:04 to 04:13
    signoff run signoff/dmap_stack.toml --record -j 4             # 04:18 to 05:10
+   scripts/stack_flat_timing.sh .../6_final.v build/views/dmap.spef
+   make -o $R/6_final.odb scan-shift; scripts/check_views.sh .../6_final.odb build/views/dmap.spef
 
 Detailed route
 --------------
@@ -114,16 +116,14 @@ Every timing and electrical item passes, the pass-through and ``det_ready`` amon
    hold/func/FF           +7.2 ps  u_readout/u_deparser/elastic[5][31] to elastic[3][30] (scan in)
    slew/func/SS          0 pins over; worst output340/A 225.6 ps (at most 227)
 
-Three checks fail on this layout for causes that the fifth layout did not show, and LVS
-for the stream fault above.
+Three checks fail, and LVS for the stream fault above.
 
 Routing. ``signoff`` runs the router's own rule check over the whole block, and it finds
 38,023 markers where the router ended with none: minimum area 23,659 (20,009 on M2),
 corner spacing 14,302 (9,724 on M3, 3,021 on M4, 1,296 on M2) and 62 end-of-line and
-spacing markers, spread over the whole die and over nets that no post-route stage touched
-(``VDD and net566 at 39.312 150.417 um``). The fifth layout, on the same flow and another
-machine, had 20 such markers, all at the lane stage's seams. The route's passes also ran
-differently (pass 1 took 5 min here against 50 min there, with about the same markers).
+spacing markers, spread over the whole die and over nets that no post-route stage routed
+(``VDD and net566 at 39.312 150.417 um``). The fifth layout had 20 such markers, all at
+the lane stage's seams.
 
 DRC. The deck finds 49,561 markers in rules that stock blocks do not break, on 124 of the
 die's 616 windows::
@@ -134,15 +134,37 @@ die's 616 windows::
    V1.S.3          27  corner-to-corner spacing of two V1 without a 5 nm M2 end-cap : 30nm
    M2.S.2           2  spacing between two M2 edges, when one edge is > 36 nm : 25nm
 
-The V1 markers lie at vias from M1 to M3 stacked with no M2 wire between them, where M2 is
-only the two vias' pads of 28 x 18 nm, which enclose the cut by exactly 5 nm on two sides.
-The route holds 121,778 such stacks among its 440,782 V1 (``VIA12 VIA23`` or ``VIA23
-VIA12`` in the DEF). Such a pad is also smaller than M2's minimum area in the technology
-LEF (0.000504 against 0.000666 um2), which fits the routing check's 20,009 M2 minimum-area
-markers; the two were not matched marker by marker. The platform's own gcd design, routed by the stock flow on this
-machine, has none among its 1,149 V1. Why the router stacks here, and why its passes do
-not see the minimum area and corner spacing that its check finds, was not found in this
-run; the global-route guides of the stacked nets do hold M2.
+The V1 markers lie at vias from M1 to M3 stacked with no M2 wire or patch between them,
+where M2 is only the two vias' pads of 28 x 18 nm, which enclose the cut by exactly 5 nm
+on two sides. The final database holds 121,778 such stacks among its 440,782 V1 (``VIA12
+VIA23`` or ``VIA23 VIA12`` in the DEF). Such a pad is also smaller than M2's minimum area
+in the technology LEF (0.000504 against 0.000666 um2), and every M2 minimum-area marker in
+the routing check's tile reports is a 28 x 18 nm box, the pad of such a stack (for
+example on ``gated_clk`` of the first LLR dimension at 50.431 3.312 um); every M3 one is
+an 18 x 34 nm box.
+
+Cause: the threshold-voltage stage dropped the router's patches. The router covers each
+such pad with a patch (a ``RECT`` in the DEF). Counted in the DEF of each stage's
+database::
+
+   Database          Patches   Bare V1/V2 stacks
+   5_2_route         255,432   0
+   5_3_route_eco     255,432   0
+   5_4_vt_swap           928   122,279
+   5_5_lane_prep         928   121,778
+   5_5_eco_region_r1   2,373   121,778
+
+The stage had no extraction given, so it ran ``extract_parasitics`` in its own session and
+then saved the database. The same extraction on ``5_3_route_eco.odb`` alone, followed by
+``write_def``, gives the same 928 patches and 122,279 bare stacks, so the extraction
+rewrites the session's wires without the patches. On the fifth layout the stage read an
+extraction made in another session (``runs/eco_vt.rst``) and kept them. The stage now
+stops unless ``DMAP_ECO_SPEF`` names an extraction, and make builds that extraction with
+``scripts/extract_routed.sh``, a session of its own. No other stage on the way to the
+final database extracts and saves; the repair stage of ``make eco``, off that way, did,
+and now reads the same extraction. The windowed check of the whole block above, which
+read 1,562 markers on ``5_2_route`` but 218,486 in one row of the spliced block, saw the
+same loss.
 
 rtl. 20 of 17,264 registers' next states differ from the RTL, all in the sequencer, behind
 9 RTL registers with no partner in the netlist (``slot_config[14]``, ``first_half[16]``,
@@ -155,8 +177,42 @@ Listing the nine under ``[[retimed]]`` was tried: the check then stopped because
 random runs never changed what they feed. The fix belongs in synthesis (the
 don't-care optimization of ``opt_dff``, ``-keepdc``) or in the RTL, and needs a new layout.
 
+The layout again with the fix
+-----------------------------
+
+From ``5_3_route_eco`` the stages ran again with the fix (05:30 to 06:04)::
+
+   make -o $R/5_3_route_eco.odb $R/6_final.gds     # extraction in its own session, then the same stages
+
+The threshold-voltage stage read the same slack and made the same 30 swaps, the lane
+stage and region route the same 409 nets, and the final netlist is the same as before.
+The final DEF now holds 255,364 patches and no bare V1/V2 stack, and the stream rewrote no
+path end, which suggests that the 28 short ends of the first database came with the same wire
+rewrite.
+
+The full ``signoff`` run on the new final database (06:05 to 06:47)::
+
+   FAIL  rtl          5 of 6 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (116.27, 1.52) in dmap
+   FAIL  routing      4 of 5 items passed
+           fail rules/Corner_Spacing/M3: 10 in .../routing/violations.txt: ahbn_hrdata[27] and u_readout/u_deparser/_27295_ at 84.951 308.683 um, ...
+   SIGNOFF FAIL dmap (not signed off): 25 passed; failed: rtl, routing, drc
+
+The 38,023 routing markers fell to 10 and the deck's 49,561 to one, and LVS passes in the
+full run. Each of the ten is corner spacing on M3 between a pass-through net that the
+lane stage routed again (``ahbn_hrdata_11_stage2``, ``ahbs_hwdata[3]`` and eight more)
+and a held neighbour, as the fifth layout's 20 were; the DRC marker is one of them
+(``ahbn_hrdata_63_stage1`` at 116.271 1.523 um, two M3 ends 18 nm apart across and 3 nm
+along). Every other figure of the first run stands: setup +12.1 ps at SS, hold +7.2 ps at
+FF, ``det_ready`` +25.8 ps, IR 1.34%, power 89.8 mW (``runs/signoff.csv`` holds this
+run).
+
 Views, column and flat timing
 -----------------------------
+
+The views, the own checks and the flat timing below were made on the database before the
+fix. Its netlist and placement are the same, and its extraction lacks only the patches.
 
 ``make stack`` built the column on the sixth layout's abstract (9 min, 1,245 port nets
 routed with no marker, the 312 seam nets joined by abutment). ``make scan-shift`` passed
@@ -205,8 +261,12 @@ Routing, LVS, rtl, equiv, gatesim, the bench and the mutants pass at the stack's
 What was not run or is open
 ---------------------------
 
-- A layout that passes routing, DRC and rtl: the three need a new synthesis and route.
-- The cause of the bare V1 stacks and of the router's disagreement with its own check.
+- A layout that passes rtl: it needs a new synthesis (a reset on the sequencer's
+  configuration slots, or synthesis that keeps constant-loaded registers) and route.
+- A marker round on the whole block's own markers for the ten seam markers of the lane
+  stage's in-place route.
+- The views, the own checks, the view check and the flat timing on the database made
+  again (same netlist; only the router's patches differ).
 - A hold margin at the block's detector inputs for the flat column's 0.15 ps at FF.
 - The region route's rounds after the first, and the whole-block marker round: the
   first round left no marker of its own, and the whole-block check was not usable.
