@@ -258,6 +258,22 @@ Its DRC finds the block's markers in each of the three instances (V1.M2.EN.2 72,
 full run judged the GDS before the stream correction, and ``--only lvs`` the new one).
 Routing, LVS, rtl, equiv, gatesim, the bench and the mutants pass at the stack's level.
 
+On the column rebuilt with the fixed block GDS (``make stack``, 06:05), the stack's
+second run (``--record -j 4``, from 06:05) read the same 'tool:' items and DRC fell to the
+block's seam markers, 12 M3 corner-spacing markers in the three instances (on 370 of the
+column's 1,848 windows)::
+
+   FAIL  drc          3 of 4 items passed
+           fail rule/M3.S.6: 12 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (116.66, 1.91) in dmap_stack, ...
+
+It ended::
+
+   SIGNOFF FAIL dmap_stack (not signed off): 22 passed; failed: mutants, drc, levels; open: parasitics, slack, electrical
+
+``levels`` fails because the block's run does not pass. The mutants check stopped: Yosys
+had not read the stack's RTL after 60 minutes, with the block's full run and a CI run on
+the machine beside it; the first stack run's mutants check had passed in 30 minutes.
+
 What was not run or is open
 ---------------------------
 
