@@ -180,6 +180,7 @@ module dmap_sequencer
   logic [11:0]         nsub;
   logic [13:0]         dtm;
   logic [13:0]         wide_nsub;
+  logic [13:0]         double_test2_sum;
 
   assign nsub = row_entry.cfg.nsd >> row_entry.cfg.nseg;
   assign dtm = {9'd0, row_entry.cfg.dtm};
@@ -217,7 +218,10 @@ module dmap_sequencer
     prepared.wrap_step = add_three(dtm, ~wide_nsub, 14'd2);
     prepared.double_test = prefix_add({dtm[12:0], 1'b0}, ~wide_nsub, 1'b1);
     prepared.double_wrap = add_three({dtm[12:0], 1'b0}, ~wide_nsub, 14'd2);
-    prepared.double_test2 = add_three({dtm[12:0], 1'b0}, ~{wide_nsub[12:0], 1'b0}, 14'd2);
+    double_test2_sum = add_three({dtm[12:0], 1'b0}, ~{wide_nsub[12:0], 1'b0}, 14'd2);
+    // Bit 0 of that sum is always 1 (0 + 1 + 0). It is written as the constant, and loaded
+    // as one below, so that no register holds it as a computed value.
+    prepared.double_test2 = {double_test2_sum[13:1], 1'b1};
     prepared.double_wrap2 = add_three({dtm[12:0], 1'b0}, ~{wide_nsub[12:0], 1'b0}, 14'd3);
   end
 
@@ -431,6 +435,7 @@ module dmap_sequencer
   always_ff @(posedge clk) begin
     if (load) begin
       current <= next_config;
+      current.double_test2[0] <= 1'b1;
       tone <= '0;
       groups_left <= next_config.offset1;
       group_cycle <= '0;
@@ -746,17 +751,26 @@ module dmap_sequencer
   end
 
   always_ff @(posedge clk) begin
+    // A read of a window is always valid, and its position bit 0 is its lane: those bits
+    // are loaded as constants.
     if (pair2_to_half) begin
       first_half <= pair2_read;
+      first_half[0].valid <= 1'b1;
+      first_half[1].valid <= 1'b1;
+      first_half[1].position[0] <= 1'b1;
     end
     if (fire && from_window) begin
       pending_item <= window_item;
+      pending_item[0][0].valid <= 1'b1;
+      pending_item[2][0].valid <= 1'b1;
+      pending_item[3][0].valid <= 1'b1;
       pending_split <= window_split;
       pending_info <= pair2_info;
       pending_window <= 1'b1;
       pending_frame_last <= 1'b1;
     end else if (fire && pair2_to_pending) begin
       pending_item[1:0] <= direct_item;
+      pending_item[0][0].valid <= 1'b1;
       pending_split[1:0] <= direct_split;
       pending_info <= pair2_info;
       pending_window <= short_window;
