@@ -170,40 +170,71 @@ ECO_START ?= 1
 # ECO_REGION_FROM names the prepared database: 5_5_lane_prep (the lanes and slew buffers) or 5_4_eco_incremental
 # (the repair's edit list).
 ECO_REGION_FROM ?= 5_5_lane_prep
-$(RESULTS)/5_5_eco_region.odb: $(RESULTS)/$(ECO_REGION_FROM).odb $(call src,flow/eco_region_route.tcl flow/eco_region_scratch.tcl flow/eco_region_def.py flow/eco_incremental.tcl $(SETTINGS))
-	$(if $(filter 1,$(ECO_START)),rm -f $(RESULTS)/5_5_eco_region_r*.odb $(RESULTS)/5_5_eco_region_r*_markers.rpt $(RESULTS)/5_4_eco_marks_r*.odb)
+# The rounds of a region route: $(1) the prepared database, $(2) the prefix of each round's spliced database and
+# markers, $(3) that of each marker round's prepared database, $(4) that of the scratch routes' logs.
+define REGION_ROUNDS
+	$(if $(filter 1,$(ECO_START)),rm -f $(RESULTS)/$(2)_r*.odb $(RESULTS)/$(2)_r*_markers.rpt $(RESULTS)/$(3)_r*.odb)
 	echo "# a marker round: no edit, only the nets at and around the markers are routed again" > $(ECO_NO_EDITS)
-	input=$(if $(filter 1,$(ECO_START)),$(ECO_REGION_FROM).odb,5_5_eco_region_r$(word $(ECO_START),0 1 2 3 4 5).odb); \
+	input=$(if $(filter 1,$(ECO_START)),$(1).odb,$(2)_r$(word $(ECO_START),0 1 2 3 4 5).odb); \
 	for round in $(wordlist $(ECO_START),$(ECO_ROUNDS),1 2 3 4 5 6); do \
 	  if [ $$round -gt 1 ]; then \
-	    $(call STAGE,5_4_eco_marks_r$$round,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$(ECO_NO_EDITS) \
-	      DMAP_ECO_INPUT=$$input DMAP_ECO_MARKERS=$(RESULTS)/5_5_eco_region_r$$((round - 1))_markers.rpt \
-	      DMAP_ECO_OUTPUT=5_4_eco_marks_r$$round.odb || exit 1; \
-	    input=5_4_eco_marks_r$$round.odb; \
+	    $(call STAGE,$(3)_r$$round,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$(ECO_NO_EDITS) \
+	      DMAP_ECO_INPUT=$$input DMAP_ECO_MARKERS=$(RESULTS)/$(2)_r$$((round - 1))_markers.rpt \
+	      DMAP_ECO_OUTPUT=$(3)_r$$round.odb || exit 1; \
+	    input=$(3)_r$$round.odb; \
 	  fi; \
 	  rm -rf $(ECO_SCRATCH); \
-	  $(call STAGE,5_5_eco_region_cut_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=cut DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
+	  $(call STAGE,$(2)_cut_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=cut DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
 	    DMAP_ECO_REGION_INPUT=$$input || exit 1; \
 	  for folder in $(ECO_SCRATCH)/region_*; do \
-	    $(call STAGE,5_5_eco_$$(basename $$folder)_r$$round,eco_region_scratch.tcl) DMAP_ECO_SCRATCH=$$folder \
+	    $(call STAGE,$(4)_$$(basename $$folder)_r$$round,eco_region_scratch.tcl) DMAP_ECO_SCRATCH=$$folder \
 	      DMAP_ECO_KEEP_MARKERS=1 || exit 1; \
 	    python3 flow/eco_region_def.py wires $$folder || exit 1; \
 	  done; \
-	  $(call STAGE,5_5_eco_region_splice_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=splice DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
-	    DMAP_ECO_REGION_INPUT=$$input DMAP_ECO_REGION_OUTPUT=5_5_eco_region_r$$round.odb DMAP_ECO_KEEP_MARKERS=1 || exit 1; \
+	  $(call STAGE,$(2)_splice_r$$round,eco_region_route.tcl) DMAP_ECO_REGION_STEP=splice DMAP_ECO_SCRATCH=$(ECO_SCRATCH) \
+	    DMAP_ECO_REGION_INPUT=$$input DMAP_ECO_REGION_OUTPUT=$(2)_r$$round.odb DMAP_ECO_KEEP_MARKERS=1 || exit 1; \
 	  python3 flow/eco_region_def.py compare $(ECO_SCRATCH) || exit 1; \
-	  cat $(ECO_SCRATCH)/region_*/region_drc.rpt $(ECO_SCRATCH)/region_opens.rpt > $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; \
-	  input=5_5_eco_region_r$$round.odb; \
-	  if ! grep -q "violation type" $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt; then \
+	  cat $(ECO_SCRATCH)/region_*/region_drc.rpt $(ECO_SCRATCH)/region_opens.rpt > $(RESULTS)/$(2)_r$${round}_markers.rpt; \
+	  input=$(2)_r$$round.odb; \
+	  if ! grep -q "violation type" $(RESULTS)/$(2)_r$${round}_markers.rpt; then \
 	    cp $(RESULTS)/$$input $@; exit 0; \
 	  fi; \
-	  echo "eco region: round $$round left $$(grep -c 'violation type' $(RESULTS)/5_5_eco_region_r$${round}_markers.rpt) markers"; \
+	  echo "$(2): round $$round left $$(grep -c 'violation type' $(RESULTS)/$(2)_r$${round}_markers.rpt) markers"; \
 	done; \
-	echo "eco region: markers left after $(ECO_ROUNDS) rounds, see $(RESULTS)/5_5_eco_region_r$(ECO_ROUNDS)_markers.rpt"; exit 1
-# The final database comes from the region route of the lanes and slew buffers (5_5_eco_region, after 5_4_vt_swap).
+	echo "$(2): markers left after $(ECO_ROUNDS) rounds, see $(RESULTS)/$(2)_r$(ECO_ROUNDS)_markers.rpt"; exit 1
+endef
+$(RESULTS)/5_5_eco_region.odb: $(RESULTS)/$(ECO_REGION_FROM).odb $(call src,flow/eco_region_route.tcl flow/eco_region_scratch.tcl flow/eco_region_def.py flow/eco_incremental.tcl $(SETTINGS))
+	$(call REGION_ROUNDS,$(ECO_REGION_FROM),5_5_eco_region,5_4_eco_marks,5_5_eco)
+# Marker round on the final database's own routing markers, with hold at the column's inputs. The region route's
+# scratch layouts hold the neighbouring nets as special wiring, which the router does not judge for corner spacing,
+# so the lane stage's seams can leave M3 corner-spacing markers that only signoff's routing check of the whole block
+# finds (ten on the sixth layout). SEAM_MARKERS is that check's list for this layout, committed with the layout's
+# run record; its nets, and every net with an M1 to M3 shape within 1 um, are routed again in one more region route,
+# together with delay cells for the inputs that hold less than INPUT_HOLD_MARGIN ps (flow/eco_input_hold_edits.tcl).
+SEAM_MARKERS ?= flow/markers/sixth_final_routing.txt
+INPUT_HOLD_MARGIN ?= 21
+$(HASH)/input_hold_margin.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(INPUT_HOLD_MARGIN)" | cmp -s - $@ 2>/dev/null || echo "$(INPUT_HOLD_MARGIN)" > $@
+$(RESULTS)/5_5_eco_region.spef: $(RESULTS)/5_5_eco_region.odb $(call src,scripts/extract_routed.sh scripts/extract_routed.tcl $(SETTINGS))
+	scripts/extract_routed.sh $< $@
+$(RESULTS)/5_6_seam_markers.rpt: $(call src,$(SEAM_MARKERS) flow/signoff_markers.py)
+	python3 flow/signoff_markers.py $(SEAM_MARKERS) $@
+$(RESULTS)/5_6_input_hold_list.tcl: $(RESULTS)/5_5_eco_region.odb $(RESULTS)/5_5_eco_region.spef $(HASH)/input_hold_margin.txt $(call src,flow/eco_record_edits.tcl flow/eco_input_hold_edits.tcl flow/input_hold.tcl $(SDC) $(SETTINGS))
+	$(call STAGE,5_6_input_hold_list,eco_record_edits.tcl) DMAP_ECO_INPUT=5_5_eco_region.odb \
+		DMAP_ECO_EDITS=$(CURDIR)/flow/eco_input_hold_edits.tcl DMAP_ECO_LIST=$@.part \
+		DMAP_ECO_SPEF=$(RESULTS)/5_5_eco_region.spef DMAP_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN)
+	mv $@.part $@
+$(RESULTS)/5_6_seam_prep.odb: $(RESULTS)/5_6_input_hold_list.tcl $(RESULTS)/5_6_seam_markers.rpt $(call src,flow/eco_incremental.tcl $(SETTINGS))
+	$(call STAGE,5_6_seam_prep,eco_incremental.tcl) DMAP_ECO_TIMING=0 DMAP_ECO_EDITS=$< DMAP_ECO_INPUT=5_5_eco_region.odb \
+		DMAP_ECO_MARKERS=$(RESULTS)/5_6_seam_markers.rpt DMAP_ECO_OUTPUT=5_6_seam_prep.odb
+$(RESULTS)/5_6_seam_region.odb: $(RESULTS)/5_6_seam_prep.odb $(call src,flow/eco_region_route.tcl flow/eco_region_scratch.tcl flow/eco_region_def.py flow/eco_incremental.tcl $(SETTINGS))
+	$(call REGION_ROUNDS,5_6_seam_prep,5_6_seam_region,5_6_seam_marks,5_6_seam)
+# The final database comes from the marker round (5_6_seam_region) after the region route of the lanes and slew
+# buffers (5_5_eco_region, after 5_4_vt_swap).
 # FINAL_SOURCE = 5_4_vt_swap finishes the block after the repair without new wires, 5_3_route_eco without any repair,
 # and 5_5_eco_route after the repair with a second route; the run record says which source a final database came from.
-FINAL_SOURCE ?= 5_5_eco_region
+FINAL_SOURCE ?= 5_6_seam_region
 $(RESULTS)/6_final.odb: $(RESULTS)/$(FINAL_SOURCE).odb $(call src,flow/finish.tcl $(SETTINGS))
 	$(call STAGE,6_final,finish.tcl) DMAP_FINAL_SOURCE=$(FINAL_SOURCE)
 # KLayout draws a path's short last segment with that segment's extension alone, short of the database's metal:

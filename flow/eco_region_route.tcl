@@ -268,6 +268,23 @@ if {$step eq "cut"} {
 
     puts "eco region: [dict size $instances] instances in the windows"
 
+    # Grow the frame over every collected instance, on gcell lines: a macro that reached past the frame put its pins
+    # outside the scratch die, and the global router stopped on them (signal 11 in initBlockedIntervals).
+    set grown $frame
+    dict for {name inst} $instances {
+      lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+      set grown [list [expr {min([lindex $grown 0], $x1)}] [expr {min([lindex $grown 1], $y1)}] \
+        [expr {max([lindex $grown 2], $x2)}] [expr {max([lindex $grown 3], $y2)}]]
+    }
+    if {$grown ne $frame} {
+      set frame [list [lindex [lmap x $lines_x {expr {$x <= [lindex $grown 0] ? $x : [continue]}}] end] \
+        [lindex [lmap y $lines_y {expr {$y <= [lindex $grown 1] ? $y : [continue]}}] end] \
+        [lindex [lmap x $lines_x {expr {$x >= [lindex $grown 2] ? $x : [continue]}}] 0] \
+        [lindex [lmap y $lines_y {expr {$y >= [lindex $grown 3] ? $y : [continue]}}] 0]]
+      puts [format "eco region: frame grown over the instances to %.1f x %.1f um" \
+        [expr {([lindex $frame 2] - [lindex $frame 0]) / 1e3}] [expr {([lindex $frame 3] - [lindex $frame 1]) / 1e3}]]
+    }
+
     # Write what the DEF script needs to add the held nets from the block DEF: windows, instances, wire widths and the
     # block pins in the windows.
     set channel [open $folder/region.windows w]

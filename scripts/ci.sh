@@ -54,6 +54,9 @@ step macro_access tests/macro_access/run.sh
 # path ends of the DEF that the GDS is streamed from
 step stream_def python3 -m unittest tests/stream_def/test_stream_def.py
 
+# signoff's routing markers as a router report, for the marker round
+step signoff_markers python3 -m unittest tests/signoff_markers/test_signoff_markers.py
+
 # stack: netlist, constraints and bench
 step stack_synth make stack-synth
 step early_stack signoff run signoff/dmap_stack.toml --early build/stack/results/1_synth.v -j 2
