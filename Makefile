@@ -230,11 +230,18 @@ $(RESULTS)/5_6_seam_prep.odb: $(RESULTS)/5_6_input_hold_list.tcl $(RESULTS)/5_6_
 		DMAP_ECO_MARKERS=$(RESULTS)/5_6_seam_markers.rpt DMAP_ECO_OUTPUT=5_6_seam_prep.odb
 $(RESULTS)/5_6_seam_region.odb: $(RESULTS)/5_6_seam_prep.odb $(call src,flow/eco_region_route.tcl flow/eco_region_scratch.tcl flow/eco_region_def.py flow/eco_incremental.tcl $(SETTINGS))
 	$(call REGION_ROUNDS,5_6_seam_prep,5_6_seam_region,5_6_seam_marks,5_6_seam)
-# The final database comes from the marker round (5_6_seam_region) after the region route of the lanes and slew
-# buffers (5_5_eco_region, after 5_4_vt_swap).
+# The same prepared block routed by the detailed router in the whole block (flow/seam_route.tcl), which judges
+# corner spacing against every neighbour.
+# SEAM_NETS: nets on which the router stopped with DRT-1231, routed again too.
+SEAM_NETS ?= tree0_0_31_net
+$(RESULTS)/5_6_seam_route.odb: $(RESULTS)/5_6_seam_prep.odb $(RESULTS)/5_6_input_hold_list.tcl $(call src,flow/seam_route.tcl $(SETTINGS))
+	$(call STAGE,5_6_seam_route,seam_route.tcl) DMAP_ECO_EDITS=$(RESULTS)/5_6_input_hold_list.tcl DMAP_SEAM_NETS="$(SEAM_NETS)"
+# The final database comes from the region route of the lanes and slew buffers (5_5_eco_region, after 5_4_vt_swap).
+# The marker round after it (5_6_seam_region, 5_6_seam_route) did not end clean on the sixth layout and is not on the
+# default path (runs/seam_round.rst).
 # FINAL_SOURCE = 5_4_vt_swap finishes the block after the repair without new wires, 5_3_route_eco without any repair,
 # and 5_5_eco_route after the repair with a second route; the run record says which source a final database came from.
-FINAL_SOURCE ?= 5_6_seam_region
+FINAL_SOURCE ?= 5_5_eco_region
 $(RESULTS)/6_final.odb: $(RESULTS)/$(FINAL_SOURCE).odb $(call src,flow/finish.tcl $(SETTINGS))
 	$(call STAGE,6_final,finish.tcl) DMAP_FINAL_SOURCE=$(FINAL_SOURCE)
 # KLayout draws a path's short last segment with that segment's extension alone, short of the database's metal:
