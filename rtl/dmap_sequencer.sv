@@ -180,7 +180,10 @@ module dmap_sequencer
   logic [11:0]         nsub;
   logic [13:0]         dtm;
   logic [13:0]         wide_nsub;
+  // Bit 0 of the sum is a constant and not read (below).
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [13:0]         double_test2_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign nsub = row_entry.cfg.nsd >> row_entry.cfg.nseg;
   assign dtm = {9'd0, row_entry.cfg.dtm};
