@@ -236,12 +236,39 @@ $(RESULTS)/5_6_seam_region.odb: $(RESULTS)/5_6_seam_prep.odb $(call src,flow/eco
 SEAM_NETS ?= tree0_0_31_net
 $(RESULTS)/5_6_seam_route.odb: $(RESULTS)/5_6_seam_prep.odb $(RESULTS)/5_6_input_hold_list.tcl $(call src,flow/seam_route.tcl $(SETTINGS))
 	$(call STAGE,5_6_seam_route,seam_route.tcl) DMAP_ECO_EDITS=$(RESULTS)/5_6_input_hold_list.tcl DMAP_SEAM_NETS="$(SEAM_NETS)"
+# The nets at signoff's routing markers alone (SEAM_MARKERS), routed again by the detailed router in the whole block
+# on the lane stage's database, without new cells (flow/marker_route.tcl). The router holds some 40 GB on this block
+# at eight threads; with glibc held to two allocation arenas (MALLOC_ARENA_MAX=2) it used four times the processor
+# time and no less memory, so the arenas are left as they are. SEAM_NETS are routed again too: without it the router
+# stopped on the same DRT-1231 as the marker round's, six minutes into its first pass.
+# The router's passes 0 to 2 leave only metal-spacing markers between clock nets with a non-default rule (double
+# spacing) and the supply rails or other nets, which signoff's routing check holds to the LEF's spacing; its stubborn
+# tiles pass on them was killed by the kernel at 46.9 GB, as in the marker round's route. So the stage stops after
+# MARKER_ROUTE_ITERATIONS passes and writes the database with those markers in its report.
+MARKER_ROUTE_ITERATIONS ?= 3
+$(RESULTS)/5_6_marker_route.odb: $(RESULTS)/5_5_eco_region.odb $(RESULTS)/5_6_seam_markers.rpt $(call src,flow/marker_route.tcl $(SETTINGS))
+	$(call STAGE,5_6_marker_route,marker_route.tcl) DMAP_MARKER_INPUT=5_5_eco_region \
+		DMAP_MARKER_REPORT=$(RESULTS)/5_6_seam_markers.rpt DMAP_MARKER_OUTPUT=5_6_marker_route DMAP_MARKER_NETS="$(SEAM_NETS)" \
+		DMAP_ROUTE_ITERATIONS=$(MARKER_ROUTE_ITERATIONS)
+# Hold at the column's inputs without new wires (flow/eco_input_vt.tcl): the detector and pilot inputs timed
+# INPUT_HOLD_MARGIN ps early, and the LVT and SLVT cells on their paths that hold less moved to RVT, where every pin
+# of the cell has at least INPUT_VT_SETUP_GUARD ps of setup slack; timed on an extraction made in its own session.
+INPUT_VT_SETUP_GUARD ?= 15
+$(HASH)/input_vt_setup_guard.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(INPUT_VT_SETUP_GUARD)" | cmp -s - $@ 2>/dev/null || echo "$(INPUT_VT_SETUP_GUARD)" > $@
+$(RESULTS)/5_6_marker_route.spef: $(RESULTS)/5_6_marker_route.odb $(call src,scripts/extract_routed.sh scripts/extract_routed.tcl $(SETTINGS))
+	scripts/extract_routed.sh $< $@
+$(RESULTS)/5_7_input_vt.odb: $(RESULTS)/5_6_marker_route.odb $(RESULTS)/5_6_marker_route.spef $(HASH)/input_hold_margin.txt $(HASH)/input_vt_setup_guard.txt $(call src,flow/eco_input_vt.tcl $(SDC) $(SETTINGS))
+	$(call STAGE,5_7_input_vt,eco_input_vt.tcl) DMAP_VT_INPUT=5_6_marker_route DMAP_VT_OUTPUT=5_7_input_vt \
+		DMAP_ECO_SPEF=$(RESULTS)/5_6_marker_route.spef DMAP_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) \
+		DMAP_INPUT_VT_SETUP_GUARD=$(INPUT_VT_SETUP_GUARD)
 # The final database comes from the region route of the lanes and slew buffers (5_5_eco_region, after 5_4_vt_swap).
 # The marker round after it (5_6_seam_region, 5_6_seam_route) did not end clean on the sixth layout and is not on the
 # default path (runs/seam_round.rst).
 # FINAL_SOURCE = 5_4_vt_swap finishes the block after the repair without new wires, 5_3_route_eco without any repair,
 # and 5_5_eco_route after the repair with a second route; the run record says which source a final database came from.
-FINAL_SOURCE ?= 5_5_eco_region
+FINAL_SOURCE ?= 5_7_input_vt
 $(RESULTS)/6_final.odb: $(RESULTS)/$(FINAL_SOURCE).odb $(call src,flow/finish.tcl $(SETTINGS))
 	$(call STAGE,6_final,finish.tcl) DMAP_FINAL_SOURCE=$(FINAL_SOURCE)
 # KLayout draws a path's short last segment with that segment's extension alone, short of the database's metal:

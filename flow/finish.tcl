@@ -2,8 +2,8 @@
 
 source $::env(DMAP_ROOT)/flow/load.tcl
 set source [expr {[info exists ::env(DMAP_FINAL_SOURCE)] ? $::env(DMAP_FINAL_SOURCE) : "5_4_vt_swap"}]
-if {$source ni {5_4_vt_swap 5_5_eco_route 5_5_eco_region 5_6_seam_region 5_6_seam_route 5_3_route_eco}} {
-  error "finish: DMAP_FINAL_SOURCE is $source, expected 5_4_vt_swap, 5_5_eco_route, 5_5_eco_region, 5_6_seam_region, 5_6_seam_route or 5_3_route_eco"
+if {$source ni {5_4_vt_swap 5_5_eco_route 5_5_eco_region 5_6_seam_region 5_6_seam_route 5_6_marker_route 5_7_input_vt 5_3_route_eco}} {
+  error "finish: DMAP_FINAL_SOURCE is $source, expected 5_4_vt_swap, 5_5_eco_route, 5_5_eco_region, 5_6_seam_region, 5_6_seam_route, 5_6_marker_route, 5_7_input_vt or 5_3_route_eco"
 }
 puts "finish: from $source.odb"
 load_stage $results/$source.odb
