@@ -263,8 +263,9 @@ $(RESULTS)/5_7_input_vt.odb: $(RESULTS)/5_6_marker_route.odb $(RESULTS)/5_6_mark
 	$(call STAGE,5_7_input_vt,eco_input_vt.tcl) DMAP_VT_INPUT=5_6_marker_route DMAP_VT_OUTPUT=5_7_input_vt \
 		DMAP_ECO_SPEF=$(RESULTS)/5_6_marker_route.spef DMAP_INPUT_HOLD_MARGIN=$(INPUT_HOLD_MARGIN) \
 		DMAP_INPUT_VT_SETUP_GUARD=$(INPUT_VT_SETUP_GUARD)
-# The final database comes from the region route of the lanes and slew buffers (5_5_eco_region, after 5_4_vt_swap).
-# The marker round after it (5_6_seam_region, 5_6_seam_route) did not end clean on the sixth layout and is not on the
+# The final database comes from the input hold swaps (5_7_input_vt) after the whole-block route of the seam markers'
+# nets (5_6_marker_route), after the lane stage's region route (5_5_eco_region) (runs/marker_route.rst). The marker
+# round with delay cells (5_6_seam_region, 5_6_seam_route) did not end clean on the sixth layout and is not on the
 # default path (runs/seam_round.rst).
 # FINAL_SOURCE = 5_4_vt_swap finishes the block after the repair without new wires, 5_3_route_eco without any repair,
 # and 5_5_eco_route after the repair with a second route; the run record says which source a final database came from.

@@ -10,11 +10,13 @@ on clk_core at 1.12 GHz, and it is configured over 32-bit AHB-Lite on clk_fab at
 column (``dmap_stack``) between the detector and the decoders. The AHB-Lite bus enters
 at the column's north edge and passes through each block to the one below it.
 
-The design is not signed off. The sign-off run of the current layout passes timing and
-the electrical checks, and fails routing, DRC and the comparison with the RTL; its LVS
-passes on the GDS of the corrected stream. Unless the text names another run, every
-measured figure in this guide comes from that layout, the sixth of the block
-(``runs/route_sixth.rst``, RTL of commit 4c0a8ae), and from the column that
+The block is signed off: the sign-off run of its current layout passes every check. The
+column is not: its run stays open on the stack-level items that the tool cannot judge on
+hardened blocks (seam nets without wires, timing through view-referenced ports, block
+pins read as logic), for which the flat timing of the column stands in. Unless the text
+names another run, every measured figure in this guide comes from that layout, the sixth
+of the block (``runs/route_sixth.rst``, RTL of commit 4c0a8ae, its final database after
+the seam and input-hold stages of ``runs/marker_route.rst``), and from the column that
 ``make stack`` built on its views. Where no figure of the sixth layout exists, the text
 gives an earlier layout's figure and names its layout and run.
 
@@ -322,9 +324,9 @@ The sixth layout was timed against this table, and its sign-off run passes all 4
 items and all 13 electrical items. Its slowest of the 121 pass-through arcs takes
 215.2 ps pin to pin at SS against the 250 ps limit (``scripts/check_passthrough.tcl``,
 ``make check-targets``). Flat timing of the column on the sixth layout meets setup at
-both corners (+12.1 ps at SS, inside a block) and hold at SS (+20.1 ps), and misses hold
-at FF by 0.15 ps from ``det_i[6]`` to its input register in each instance
-(``scripts/stack_flat_timing.sh``), which stands open.
+both corners (+12.1 ps at SS, inside a block) and hold at both corners (+25.6 ps at SS,
++2.8 ps at FF on the detector inputs; ``scripts/stack_flat_timing.sh``,
+``runs/marker_route.rst``).
 
 Power
 -----
@@ -545,6 +547,6 @@ therefore estimates.
                                                                       sixth layout,
                                                                       ``runs/route_sixth.rst``
    Flat timing of the column          setup +12.1 ps at SS, hold      ``scripts/stack_flat_timing.sh``
-                                      +20.1 ps at SS and -0.15 ps at  on the sixth layout,
-                                      FF                              ``runs/route_sixth.rst``
+                                      +25.6 ps at SS and +2.8 ps at   on the sixth layout,
+                                      FF                              ``runs/marker_route.rst``
    =================================  ==============================  =================================

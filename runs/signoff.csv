@@ -13,24 +13,24 @@ dmap,core_area_um2,57843.8
 dmap,die_area_um2,59080.7
 dmap,excepted_endpoints,6662
 dmap,exceptions,12
-dmap,hold_slack_ns,0.007183
+dmap,hold_slack_ns,0.0072
 dmap,max_delays_ns,0.892857
 dmap,period_ns,0.892857
-dmap,power_mw,89.8414
-dmap,setup_slack_ns,0.012092
+dmap,power_mw,89.8386
+dmap,setup_slack_ns,0.012093
 dmap,synth_cells,134136
 dmap,timed_endpoints,71724
-dmap,wire_length_um,1.13148e+06
+dmap,wire_length_um,1.13147e+06
 dmap_stack,cell_area_um2,0
 dmap_stack,core_area_um2,178339
 dmap_stack,die_area_um2,178358
 dmap_stack,excepted_endpoints,6
 dmap_stack,exceptions,7
-dmap_stack,hold_slack_ns,-0.146291
+dmap_stack,hold_slack_ns,-0.141717
 dmap_stack,max_delays_ns,0.892857
 dmap_stack,period_ns,0.892857
 dmap_stack,power_mw,262.2
-dmap_stack,setup_slack_ns,-0.208534
+dmap_stack,setup_slack_ns,-0.20854
 dmap_stack,synth_cells,0
 dmap_stack,timed_endpoints,2442
 dmap_stack,wire_length_um,477.682
