@@ -12,7 +12,7 @@
 #     slower cell takes setup slack from every path through it.
 # The routed block is timed on an extraction of this same database made in a session of its own (DMAP_ECO_SPEF),
 # read again after each round, since a swap drops the parasitics of the nets at the cell. The stage stops if setup
-# ends worse than it began and under DMAP_INPUT_VT_SETUP_GUARD, and writes its swaps to the reports.
+# ends worse than it began and negative, and writes its swaps to the reports.
 
 source $::env(DMAP_ROOT)/flow/load.tcl
 set input $::env(DMAP_VT_INPUT)
@@ -178,7 +178,7 @@ report_state ${output}_after
 set setup_after [sta::worst_slack -max]
 puts [format "eco input vt: worst setup %.1f ps before, %.1f ps after; inputs %.0f ps early hold %.1f ps before,\
   %.1f ps after" $setup_before $setup_after $margin $early_before $early_after]
-if {$setup_after < $setup_before && $setup_after < $setup_guard} {
+if {$setup_after < $setup_before && $setup_after < 0} {
   error "eco input vt: setup fell from $setup_before to $setup_after ps"
 }
 write_db $results/$output.odb

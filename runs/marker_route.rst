@@ -174,6 +174,21 @@ under its 'tool:' row of ``signoff/pending``, tried again here with the same cau
 The rows' figures now name this layout's views. The flat stack timing stands in for the
 slack rows at SS and FF; TT is not timed flat.
 
+Stops seen failing
+------------------
+
+- ``flow/marker_route.tcl`` stops on a marker that names only pass-through nets: given a
+  report with one marker between ``ahbn_hrdata_11_stage2`` and ``ahbn_hrdata_25_stage2``, it
+  stopped before routing (``a marker names only pass-through nets``), with no database.
+- ``flow/eco_input_vt.tcl`` stops when setup ends worse than it began and negative (its
+  first form compared with the setup guard, which a low guard would have switched off).
+  With the inputs 150 ps early and the guard at -1000 ps, 242 cells moved to RVT and it
+  stopped: ``setup fell from 12.09 to -61.91 ps``.
+
+After that change of the stop, ``make gds`` ran the stage again: the swap list, the
+final database (equal SHA-256), its netlist and its DEF are equal to those signed off; the
+GDS has the same size and other bytes, and was not compared shape by shape.
+
 Commands::
 
    make -o $R/5_5_eco_region.odb $R/5_6_marker_route.odb      # three tries, the last 17:14 to 17:57
