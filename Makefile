@@ -232,24 +232,45 @@ $(RESULTS)/5_6_seam_region.odb: $(RESULTS)/5_6_seam_prep.odb $(call src,flow/eco
 	$(call REGION_ROUNDS,5_6_seam_prep,5_6_seam_region,5_6_seam_marks,5_6_seam)
 # The same prepared block routed by the detailed router in the whole block (flow/seam_route.tcl), which judges
 # corner spacing against every neighbour.
-# SEAM_NETS: nets on which the router stopped with DRT-1231, routed again too.
-SEAM_NETS ?= tree0_0_31_net
+# SEAM_NETS: nets named by hand that lose their wires and are routed again too (none by default; the marker route
+# below finds the nets on which the router stops with DRT-1231 by itself).
+SEAM_NETS ?=
 $(RESULTS)/5_6_seam_route.odb: $(RESULTS)/5_6_seam_prep.odb $(RESULTS)/5_6_input_hold_list.tcl $(call src,flow/seam_route.tcl $(SETTINGS))
 	$(call STAGE,5_6_seam_route,seam_route.tcl) DMAP_ECO_EDITS=$(RESULTS)/5_6_input_hold_list.tcl DMAP_SEAM_NETS="$(SEAM_NETS)"
 # The nets at signoff's routing markers alone (SEAM_MARKERS), routed again by the detailed router in the whole block
 # on the lane stage's database, without new cells (flow/marker_route.tcl). The router holds some 40 GB on this block
 # at eight threads; with glibc held to two allocation arenas (MALLOC_ARENA_MAX=2) it used four times the processor
-# time and no less memory, so the arenas are left as they are. SEAM_NETS are routed again too: without it the router
-# stopped on the same DRT-1231 as the marker round's, six minutes into its first pass.
+# time and no less memory, so the arenas are left as they are. SEAM_NETS are routed again too.
+# The router can stop in its first pass with DRT-1231 (a pin without access point) on a wired net that the stage did
+# not touch. The stage is then run again with that net unwired as well, for up to MARKER_ROUTE_TRIES runs in all; the
+# pins so found are listed in 5_6_marker_pins.txt, and a pin on which the router stops a second time ends the stage.
 # The router's passes 0 to 2 leave only metal-spacing markers between clock nets with a non-default rule (double
 # spacing) and the supply rails or other nets, which signoff's routing check holds to the LEF's spacing; its stubborn
 # tiles pass on them was killed by the kernel at 46.9 GB, as in the marker round's route. So the stage stops after
 # MARKER_ROUTE_ITERATIONS passes and writes the database with those markers in its report.
 MARKER_ROUTE_ITERATIONS ?= 3
+MARKER_ROUTE_TRIES ?= 6
+MARKER_PINS := $(RESULTS)/5_6_marker_pins.txt
 $(RESULTS)/5_6_marker_route.odb: $(RESULTS)/5_5_eco_region.odb $(RESULTS)/5_6_seam_markers.rpt $(call src,flow/marker_route.tcl $(SETTINGS))
-	$(call STAGE,5_6_marker_route,marker_route.tcl) DMAP_MARKER_INPUT=5_5_eco_region \
-		DMAP_MARKER_REPORT=$(RESULTS)/5_6_seam_markers.rpt DMAP_MARKER_OUTPUT=5_6_marker_route DMAP_MARKER_NETS="$(SEAM_NETS)" \
-		DMAP_ROUTE_ITERATIONS=$(MARKER_ROUTE_ITERATIONS)
+	rm -f $(MARKER_PINS) $(LOGS)/5_6_marker_route_try*.log
+	touch $(MARKER_PINS)
+	for try in $$(seq 1 $(MARKER_ROUTE_TRIES)); do \
+	  if $(call STAGE,5_6_marker_route,marker_route.tcl) DMAP_MARKER_INPUT=5_5_eco_region \
+	      DMAP_MARKER_REPORT=$(RESULTS)/5_6_seam_markers.rpt DMAP_MARKER_OUTPUT=5_6_marker_route \
+	      DMAP_MARKER_NETS="$(SEAM_NETS)" DMAP_MARKER_PINS=$(MARKER_PINS) \
+	      DMAP_ROUTE_ITERATIONS=$(MARKER_ROUTE_ITERATIONS); then \
+	    echo "marker route: routed on try $$try, $$(wc -l < $(MARKER_PINS)) nets unwired after DRT-1231"; exit 0; \
+	  fi; \
+	  cp $(LOGS)/5_6_marker_route.log $(LOGS)/5_6_marker_route_try$$try.log; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*$$/\1/p' $(LOGS)/5_6_marker_route.log | sort -u); \
+	  if [ -z "$$pins" ]; then echo "marker route: try $$try stopped without DRT-1231"; exit 1; fi; \
+	  if printf '%s\n' "$$pins" | grep -qxFf $(MARKER_PINS); then \
+	    echo "marker route: try $$try stopped with DRT-1231 again on a pin whose net was unwired: $$pins"; exit 1; \
+	  fi; \
+	  printf '%s\n' "$$pins" >> $(MARKER_PINS); \
+	  echo "marker route: try $$try stopped with DRT-1231 on $$pins; its net is unwired in the next try"; \
+	done; \
+	echo "marker route: DRT-1231 on each of $(MARKER_ROUTE_TRIES) tries, see $(MARKER_PINS)"; exit 1
 # Hold at the column's inputs without new wires (flow/eco_input_vt.tcl): the detector and pilot inputs timed
 # INPUT_HOLD_MARGIN ps early, and the LVT and SLVT cells on their paths that hold less moved to RVT, where every pin
 # of the cell has at least INPUT_VT_SETUP_GUARD ps of setup slack; timed on an extraction made in its own session.

@@ -56,6 +56,38 @@ foreach name [expr {[info exists ::env(DMAP_MARKER_NETS)] ? $::env(DMAP_MARKER_N
   }
   dict set unwire $name $net
 }
+# DMAP_MARKER_PINS: a file of pins on which an earlier try of this stage stopped with DRT-1231 (a pin without access
+# point), one a line as the router names them (INSTANCE/PIN, or PIN/PORT for a port). The router stops so on a wired
+# net that it did not touch, where the net's wiring meets the pin in a worker whose box holds none of the pin's access
+# points; the net of each such pin loses its wires too and is routed again from its guides.
+if {[info exists ::env(DMAP_MARKER_PINS)] && [file exists $::env(DMAP_MARKER_PINS)]} {
+  set channel [open $::env(DMAP_MARKER_PINS)]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set owner [string range $line 0 [expr {$slash - 1}]]
+    set pin [string range $line [expr {$slash + 1}] end]
+    if {$owner eq "PIN"} {
+      set term [$block findBTerm $pin]
+    } else {
+      set inst [$block findInst $owner]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    }
+    if {$slash < 1 || $term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "marker route: no connected pin $line in the block"
+    }
+    set net [$term getNet]
+    if {[dict exists $unwire [$net getName]]} {
+      error "marker route: [$net getName] of pin $line was unwired already, and the router stopped on it again"
+    }
+    dict set unwire [$net getName] $net
+    puts "marker route: [$net getName] of pin $line unwired after DRT-1231"
+  }
+  close $channel
+}
 dict for {name net} $unwire {
   if {![llength [$net getGuides]]} {
     error "marker route: $name has no guides to be routed again from"

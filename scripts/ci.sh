@@ -54,6 +54,9 @@ step macro_access tests/macro_access/run.sh
 # path ends of the DEF that the GDS is streamed from
 step stream_def python3 -m unittest tests/stream_def/test_stream_def.py
 
+# the marker route's retry on DRT-1231, with a stub for the router
+step marker_route_retry tests/marker_route/run.sh
+
 # signoff's routing markers as a router report, for the marker round
 step signoff_markers python3 -m unittest tests/signoff_markers/test_signoff_markers.py
 
@@ -64,7 +67,7 @@ step early_stack signoff run signoff/dmap_stack.toml --early build/stack/results
 wait "$function_job" "$flow_job"
 
 # every step must have passed
-expected="signoff_function flow_global_place check_floorplan early_dmap model_tests bank_enumeration unit_front unit_readout xcheck macro_access stack_synth early_stack"
+expected="signoff_function flow_global_place check_floorplan early_dmap model_tests bank_enumeration unit_front unit_readout xcheck macro_access stream_def marker_route_retry signoff_markers stack_synth early_stack"
 failed=()
 for name in $expected; do
   if [ "$(cat "$logs/$name.rc" 2>/dev/null)" != 0 ]; then
