@@ -207,11 +207,12 @@ $(RESULTS)/5_5_eco_region.odb: $(RESULTS)/$(ECO_REGION_FROM).odb $(call src,flow
 	$(call REGION_ROUNDS,$(ECO_REGION_FROM),5_5_eco_region,5_4_eco_marks,5_5_eco)
 # Marker round on the final database's own routing markers, with hold at the column's inputs. The region route's
 # scratch layouts hold the neighbouring nets as special wiring, which the router does not judge for corner spacing,
-# so the lane stage's seams can leave M3 corner-spacing markers that only signoff's routing check of the whole block
-# finds (ten on the sixth layout). SEAM_MARKERS is that check's list for this layout, committed with the layout's
-# run record; its nets, and every net with an M1 to M3 shape within 1 um, are routed again in one more region route,
+# so the lane stage's seams can leave corner-spacing markers that only signoff's routing check of the whole block
+# finds (18 on M2 to M4 on the seventh layout, the one that the current RTL and flow make). SEAM_MARKERS is that
+# check's list for the layout, made on 5_5_eco_region finished as 6_final and committed with the layout's run record
+# (flow/markers/sixth_final_routing.txt is the sixth layout's, whose netlist came from an earlier RTL); its nets, and every net with an M1 to M3 shape within 1 um, are routed again in one more region route,
 # together with delay cells for the inputs that hold less than INPUT_HOLD_MARGIN ps (flow/eco_input_hold_edits.tcl).
-SEAM_MARKERS ?= flow/markers/sixth_final_routing.txt
+SEAM_MARKERS ?= flow/markers/seventh_final_routing.txt
 INPUT_HOLD_MARGIN ?= 21
 $(HASH)/input_hold_margin.txt: FORCE
 	@mkdir -p $(dir $@)

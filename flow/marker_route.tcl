@@ -30,7 +30,11 @@ while {[gets $channel line] >= 0} {
     if {![regexp {^net:(.*)$} $source -> name]} {
       error "marker route: a marker names $source, not a net"
     }
+    # signoff names a bus bit inside the hierarchy without the escapes that the database keeps in its name
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map [list \[ \\\[ \] \\\]] $name]]
+    }
     if {$net eq "NULL"} {
       error "marker route: no net $name in the block"
     }
