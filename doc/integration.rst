@@ -10,15 +10,19 @@ on clk_core at 1.12 GHz, and it is configured over 32-bit AHB-Lite on clk_fab at
 column (``dmap_stack``) between the detector and the decoders. The AHB-Lite bus enters
 at the column's north edge and passes through each block to the one below it.
 
-The block is signed off: the sign-off run of its current layout passes every check. The
-column is not: its run stays open on the stack-level items that the tool cannot judge on
-hardened blocks (seam nets without wires, timing through view-referenced ports, block
-pins read as logic), for which the flat timing of the column stands in. Unless the text
-names another run, every measured figure in this guide comes from that layout, the sixth
-of the block (``runs/route_sixth.rst``, RTL of commit 4c0a8ae, its final database after
-the seam and input-hold stages of ``runs/marker_route.rst``), and from the column that
-``make stack`` built on its views. Where no figure of the sixth layout exists, the text
-gives an earlier layout's figure and names its layout and run.
+The block is signed off: the sign-off run of its current layout, the seventh of the block
+(``runs/route_seventh.rst``), which the flow makes from a clean checkout and whose files
+``make handoff`` writes, passes every check. The column is not: its run stays open on the
+stack-level items that the tool cannot judge on hardened blocks (seam nets without wires,
+timing through view-referenced ports, block pins read as logic), for which the flat timing
+of the column stands in. The summary of estimates below gives the seventh layout's
+figures. Unless the text names another run, every other measured figure in this guide
+comes from the sixth layout of the block (``runs/route_sixth.rst``, a netlist synthesized
+from commit 4c0a8ae, which ``signoff``'s rtl check proved equal to the current RTL, its
+final database after the seam and input-hold stages of ``runs/marker_route.rst``), and from
+the column that ``make stack`` built on its views; those figures were not measured again on
+the seventh layout. Where no figure of the sixth layout exists, the text gives an earlier
+layout's figure and names its layout and run.
 
 Hand-off files
 --------------
@@ -534,19 +538,19 @@ therefore estimates.
    Figure                             Value                           Run
    =================================  ==============================  =================================
    Slack of paths that start or end   not reported separately         ``signoff`` ``slack``,
-   at a macro, at every corner                                        ``runs/route_sixth.rst``
-   Timing models at SS, TT and FF     written with the typical        views of the sixth layout
+   at a macro, at every corner                                        ``runs/route_seventh.rst``
+   Timing models at SS, TT and FF     written with the typical        views of the seventh layout
                                       macro view at every corner
-   clk_core insertion and skew over   given under Clock insertion     own checks,
-   every sink, the macro clock pins                                   ``make check-targets``,
-   included, whose load comes from                                    ``runs/route_sixth.rst``
+   clk_core insertion and skew over   250.6 ps and 30.1 ps at SS,     own checks,
+   every sink, the macro clock pins   175.0 ps and 22.3 ps at FF      ``make check-targets``,
+   included, whose load comes from                                    ``runs/route_seventh.rst``
    the view
-   Static IR drop of the block        1.34% VDD, 1.01% VSS            ``signoff`` ``ir`` of the sixth
-                                                                      layout, ``runs/route_sixth.rst``
-   Power of the block                 89.8 mW at TT on the workload   ``signoff`` ``power`` of the
-                                                                      sixth layout,
-                                                                      ``runs/route_sixth.rst``
-   Flat timing of the column          setup +12.1 ps at SS, hold      ``scripts/stack_flat_timing.sh``
-                                      +25.6 ps at SS and +2.8 ps at   on the sixth layout,
-                                      FF                              ``runs/marker_route.rst``
+   Static IR drop of the block        1.28% VDD, 1.03% VSS            ``signoff`` ``ir`` of the seventh
+                                                                      layout, ``runs/route_seventh.rst``
+   Power of the block                 90.2 mW at TT on the workload   ``signoff`` ``power`` of the
+                                                                      seventh layout,
+                                                                      ``runs/route_seventh.rst``
+   Flat timing of the column          setup +8.5 ps at SS, hold       ``scripts/stack_flat_timing.sh``
+                                      +24.0 ps at SS and +2.6 ps at   on the seventh layout,
+                                      FF                              ``runs/route_seventh.rst``
    =================================  ==============================  =================================

@@ -7,7 +7,7 @@ uncertainty. WNS and TNS are setup in mode ``func``. Hold is the worst hold slac
 ideal clocks, before any hold repair. Overflow is that of global placement. The
 ``route_first`` and ``route_second`` rows are the exception: their figures are at global
 route, with propagated clocks and global-route parasitics, and hold after repair. ``place_fourth`` and
-``place_fence`` ran on 4 threads. The row ``route_second, routed`` gives ``signoff``'s figures at SS on the routed block (extracted parasitics; hold at SS) and the router's markers as DRC. The row ``eco_first, repair`` gives the repair stage's figures on the routed block, worst over SS, TT and FF, with the extraction for unchanged nets and placement estimates for the nets it changed, before the block is routed again. The row ``fanout_trees, netlist 7`` has propagated clocks, worst over SS, TT and FF, and hold after repair. The rows ``passthrough`` and ``clock_tree`` are the stage reports of those records, the latter worst over SS and FF after hold repair, on 4 threads. The row ``route_third, netlist 9`` is a fresh session on the saved global route with the fitted layer RC, on 10 threads, and its overflow is that of the global route. The row ``lanes_grt, netlist 9`` is read the same way as ``route_third, netlist 9``, on 4 threads. The row ``route_third, routed`` gives ``signoff``'s setup and hold at SS on the routed third layout before any post-route repair, and the router's markers as DRC. The row ``eco_third, repair`` gives the repair's estimates on the routed third layout (worst over SS and FF, extraction for unchanged nets), whose changed nets were not routed. The row ``macro_access, test case`` gives the router's markers of the two-slot test case with the macros apart (two with the columns closed). The rows ``route_fourth`` are read as the rows ``route_third`` (the global route on 10 threads), the routed row's hold being the worst over SS, TT and FF and its area ``signoff``'s cell area. The rows ``route_fifth, routed`` and ``eco_vt, repaired`` are read as ``route_fourth, routed``; their WNS and TNS are ``signoff``'s setup inside the block at SS (the pass-through's port outputs, -18.9 ps on both, are apart). The rows ``passthrough_lanes`` (26 and all 121 paths on their lanes) are read the same way; their port outputs meet (+0.04 and +10.8 ps), and their DRC column is ``signoff``'s routing markers, all corner spacing. The row ``grt_sixth, netlist 11`` is the global-route stage's closing report on the RTL of the commit-status and full-rate repair, worst over SS and FF after its repairs, on 10 threads; its WNS and TNS are the pass-through's, which the lane stage after detailed route is for, its hold a macro data pin's, and its overflow the global route's. The row ``route_sixth, routed`` is ``signoff``'s full run on the sixth layout's final database made again with the threshold-voltage stage's fix, read as ``passthrough_lanes``; its DRC column is the 10 corner-spacing markers of ``signoff``'s routing check (the run before the fix read 38,023). The row ``seam_round, region`` is read the same way, on the marker round's final database, and so is the row ``marker_route, routed``, on the final database after the whole-block route of the seam markers' nets and the input hold swaps (``signoff`` passes). Area is the standard-cell area at the stage
+``place_fence`` ran on 4 threads. The row ``route_second, routed`` gives ``signoff``'s figures at SS on the routed block (extracted parasitics; hold at SS) and the router's markers as DRC. The row ``eco_first, repair`` gives the repair stage's figures on the routed block, worst over SS, TT and FF, with the extraction for unchanged nets and placement estimates for the nets it changed, before the block is routed again. The row ``fanout_trees, netlist 7`` has propagated clocks, worst over SS, TT and FF, and hold after repair. The rows ``passthrough`` and ``clock_tree`` are the stage reports of those records, the latter worst over SS and FF after hold repair, on 4 threads. The row ``route_third, netlist 9`` is a fresh session on the saved global route with the fitted layer RC, on 10 threads, and its overflow is that of the global route. The row ``lanes_grt, netlist 9`` is read the same way as ``route_third, netlist 9``, on 4 threads. The row ``route_third, routed`` gives ``signoff``'s setup and hold at SS on the routed third layout before any post-route repair, and the router's markers as DRC. The row ``eco_third, repair`` gives the repair's estimates on the routed third layout (worst over SS and FF, extraction for unchanged nets), whose changed nets were not routed. The row ``macro_access, test case`` gives the router's markers of the two-slot test case with the macros apart (two with the columns closed). The rows ``route_fourth`` are read as the rows ``route_third`` (the global route on 10 threads), the routed row's hold being the worst over SS, TT and FF and its area ``signoff``'s cell area. The rows ``route_fifth, routed`` and ``eco_vt, repaired`` are read as ``route_fourth, routed``; their WNS and TNS are ``signoff``'s setup inside the block at SS (the pass-through's port outputs, -18.9 ps on both, are apart). The rows ``passthrough_lanes`` (26 and all 121 paths on their lanes) are read the same way; their port outputs meet (+0.04 and +10.8 ps), and their DRC column is ``signoff``'s routing markers, all corner spacing. The row ``grt_sixth, netlist 11`` is the global-route stage's closing report on the RTL of the commit-status and full-rate repair, worst over SS and FF after its repairs, on 10 threads; its WNS and TNS are the pass-through's, which the lane stage after detailed route is for, its hold a macro data pin's, and its overflow the global route's. The row ``route_sixth, routed`` is ``signoff``'s full run on the sixth layout's final database made again with the threshold-voltage stage's fix, read as ``passthrough_lanes``; its DRC column is the 10 corner-spacing markers of ``signoff``'s routing check (the run before the fix read 38,023). The row ``seam_round, region`` is read the same way, on the marker round's final database, and so is the row ``marker_route, routed``, on the final database after the whole-block route of the seam markers' nets and the input hold swaps (``signoff`` passes). The row ``route_seventh, routed`` is read the same way, on the seventh layout, which the current RTL and flow made from an empty build folder (``signoff`` passes; its hold is the worst over both modes, +3.2 ps at FF in ``shift``). Area is the standard-cell area at the stage
 reached, without taps and macros. The netlists are listed in ``synth_first.rst``.
 
 .. table:: Runs
@@ -46,6 +46,7 @@ reached, without taps and macros. The netlists are listed in ``synth_first.rst``
    route_sixth, routed       GDS                 12.1      0           7.2      --        10   18,313
    seam_round, region        GDS                 12.1      0           5.0      --        237  18,316
    marker_route, routed      GDS                 12.1      0           7.2      --        0    18,313
+   route_seventh, routed     GDS                 6.1       0           3.2      --        0    18,344
    ========================  ==================  ========  ==========  =======  ========  ===  ========
 
 The records:
@@ -146,6 +147,10 @@ The records:
   routed block), delay cells at the column's inputs, and a marker round on ``signoff``'s
   seam markers: 237 markers through the scratch region route, and the whole-block route
   killed for memory with 43 violations left; the final database stays ``5_5_eco_region``.
+- ``route_seventh.rst``: the current RTL from an empty build folder to sign-off, the layout
+  that a clean checkout makes: the marker route run again with the net of its DRT-1231 pin
+  unwired, on ``signoff``'s 18 seam markers of this layout; the block's full ``signoff``
+  run passes; the stack's run on its views; picture ``route_seventh.png``.
 - ``marker_route.rst``: the nets at the ten seam markers routed again by the detailed
   router in the whole block, and 51 cells at the column's inputs moved to RVT in place:
   the block's full ``signoff`` run passes, and the flat column meets hold at FF; the
