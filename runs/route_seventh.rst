@@ -213,7 +213,7 @@ Record
 
 ``runs/signoff.csv`` holds the figures of a second full block run on the same database
 (``--out`` apart, so that the stack's ``levels`` kept reading the first; 22:23 to
-BLOCK2_END, SIGNOFF PASS dmap with the same figures), because the first run's rows were
+22:52, SIGNOFF PASS dmap with the same figures), because the first run's rows were
 reverted by mistake together with those of the stack's failed first run; and those of the
 stack's second run.
 
